@@ -370,9 +370,10 @@ storage full, the write waits until that engine takes records again.
 
 A ``MAP`` write whose six fields are not a permutation of 0 to 5 is not
 applied. It sets ``MAP_ERROR`` and is acknowledged. A change of ``SKEW``
-acts on the flags from the cycle after it is applied. Writes to ``STATUS``
-and reads of any register are applied without waiting for the binning
-stages.
+acts on the flags from the cycle after it is applied. Writes to ``STATUS``,
+to read-only registers and to unlisted addresses, and reads of any register,
+are applied without waiting for the binning stages and leave
+``prim_in_ready`` alone.
 
 L2 return bus
 -------------
