@@ -98,7 +98,9 @@ module hondo_input (
   assign prim_in_ready = ready;
 
   // STATUS AND EVENTS
-  assign bin_idle = ~|slot_valid & ~|b1_busy & ~|b2_busy & ~|b3_cover & ~transfer;
+  // The ready register stands in for a transfer in this cycle, which keeps the prim_in_valid pin off
+  // the setup registers' enables. A waiting setup write has held ready low since the cycle before.
+  assign bin_idle = ~|slot_valid & ~|b1_busy & ~|b2_busy & ~|b3_cover & ~ready;
   assign pending_prims = {2'b0, slot_valid[0]} + {2'b0, slot_valid[1]} + {2'b0, b1_busy[0]} + {2'b0, b1_busy[1]} + {2'b0, b2_valid[0]} + {2'b0, b2_valid[1]};
   // The counter events are registered to keep the input pins off the 32-bit adders.
   reg [1:0] taken_event;

@@ -70,7 +70,10 @@ module hondo_throttle #(
 
       // OCCUPANCY
       // Compare before the add, so eng_ready only steers a mux on its way to the flag.
-      wire [7:0] held_next = held + {7'b0, arrive[0]} + {7'b0, arrive[1]} - {7'b0, take};
+      // The take comes late from the eng_ready pin, so both sums are formed ahead and it only selects.
+      wire [7:0] held_arrived = held + {7'b0, arrive[0]} + {7'b0, arrive[1]};
+      wire [7:0] held_drained = held_arrived - 8'd1;
+      wire [7:0] held_next = take ? held_drained : held_arrived;
       wire       within_two = held >= ROOM_LIMIT - 8'd2;
       wire       within_one = held >= ROOM_LIMIT - 8'd1;
       wire       at_limit = held >= ROOM_LIMIT;

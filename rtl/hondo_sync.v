@@ -1,0 +1,20 @@
+// Two-flop synchronizer without reset.
+module hondo_sync #(
+  parameter WIDTH = 1
+) (
+  input  wire             clk,
+  input  wire [WIDTH-1:0] d,
+  output wire [WIDTH-1:0] q
+);
+
+  reg [WIDTH-1:0] first_stage;
+  reg [WIDTH-1:0] second_stage;
+
+  always @(posedge clk) begin
+    first_stage <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule
