@@ -1,0 +1,74 @@
+# DESIGN
+export DESIGN_NAME = hondo_pd
+export DESIGN_NICKNAME = hondo_pd
+export PLATFORM = asap7
+
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hondo_pd_func.sdc
+
+# Write-buffer depth, chosen from the first synthesis within 2 to 6.
+export WB_DEPTH ?= 6
+export VERILOG_TOP_PARAMS = WB_DEPTH $(WB_DEPTH)
+
+# SRAM
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# LVT comes first, so flops and clock buffers are LVT, and ABC may still pick RVT or SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1149
+
+# Adders go through ABC with the rest of the logic, once, instead of the kit's FAx1/HAxp5 map.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# TIMING CORNERS
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline, band heights and macro style are derived from the synthesized netlist by
+# flow/outline.tcl before the floorplan stage.
+-include $(WORK_HOME)/outline.mk
+
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export HONDO_PIN_ORDER = $(PROJECT_ROOT)/flow/hondo_pd.pins
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/guides.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# Global placement starts from the guide seeds that flow/guides.tcl sets, not from the centre.
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_gplace.tcl
+export HONDO_SCAN_CHAINS = 16
+
+# CLOCK TREE
+# Port budgets follow the built tree, so the SDC is read again after CTS and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HONDO_FUNC_SDC = $(PROJECT_ROOT)/constraints/hondo_pd_func.sdc
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
+
+# REPORTS
+# The flow's metric reports take minutes a stage at this size, so placed timing is read by
+# scripts/report_placed.tcl instead.
+export SKIP_REPORT_METRICS = 1
