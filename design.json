@@ -25,12 +25,13 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "hondo_pd_tb",
-    "files": ["model/hondo_pd_model.sv", "tb/hondo_pd_tb.sv"],
+    "files": ["macros/fakeregfile_128x64.v", "model/hondo_pd_model.sv", "tb/hondo_pd_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/binning_cases.txt"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=throughput", "+test=random +seed=1", "+test=small +seed=2",
+                 "+test=binning", "+test=fill", "+test=skew", "+test=setup", "+test=regreset", "+test=coreset"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hondo_pd_model.sv",
