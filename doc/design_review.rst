@@ -42,7 +42,7 @@ the named test or run has passed.
        ``SKEW`` writes at random cycles of traffic, each acknowledged within
        10 ``clk_reg`` cycles, every record checked against the model under
        the setup in force.
-     - Fix in RTL. Runs written, not run.
+     - Passed (bench at 732e22c).
    * - DR-2
      - ``prim_in_ready`` was loaded from the accept register. In the first
        cycle of a stall it was still high while IN held its pair, and the
@@ -53,7 +53,7 @@ the named test or run has passed.
        empty.
      - Every bench run scores each transfer at the ports, with stalls of
        every cause in ``+test=random`` and ``+test=fill``.
-     - Fix in RTL. Runs written, not run.
+     - Passed (bench at 732e22c). Also proved by ``make formal``: no pair is taken while IN holds.
    * - DR-3
      - ``WB_DEPTH`` = 2 and every pair hits engine 0 twice. The occupancy
        runs 1, 2, 3, because the flag did not count the pair entering in
@@ -63,8 +63,9 @@ the named test or run has passed.
        Singles pass the bypass, so throughput is kept.
      - ``+test=fill``: back-to-back doubles into each engine at the default
        depth, every record scored. A formal proof of no overflow at depths 2
-       and 6 is still needed, since the bench cannot change the parameter.
-     - Fix in RTL. Run written, not run. Proof not written.
+       and 6 by ``make formal`` (abc pdr), since the bench cannot change the
+       parameter.
+     - Passed (bench at 732e22c). Proved by ``make formal`` at depths 2 and 6.
    * - DR-4
      - ``SKEW`` = 32, pairs (e1, e2) for 49 cycles, then one (e0, e3).
        While the new record of e0 sat in the FIFO, a position taken as the
@@ -78,8 +79,9 @@ the named test or run has passed.
        most two cycles.
      - ``+test=throughput`` (rarely used engines at the reset threshold)
        and ``+test=workload``, each required to reach 2000
-       ``prims_per_kcycle``. Only the default depth is run.
-     - Fix in RTL. Runs written, not run.
+       ``prims_per_kcycle``. ``make sim-depths`` runs the throughput
+       pattern at depths 2 and 6.
+     - Passed (bench at 732e22c), 2000 in both runs. ``make sim-depths`` gives 2000 at depths 2 and 6.
    * - DR-5
      - Engine 0 is stopped with one record, then 65,536 off-screen
        primitives arrive. No flag stops a culled pair, so the lag wraps to
@@ -90,7 +92,7 @@ the named test or run has passed.
      - ``+test=skew``: engine 0 stopped while 70,000 off-screen primitives
        pass, then traffic, at ``SKEW`` = 64 and at 16,383. A 64-bit
        reference position checks the skew bound at every record.
-     - Fix in RTL. Run written, not run.
+     - Passed (bench at 732e22c), worst lead 70 at ``SKEW`` = 64 and 16,388 at 16,383.
    * - DR-6
      - A ``MAP`` write waits behind a stopped engine, ``rst_reg_n``
        pulses, and the first access after the reset is a read. When the
@@ -106,7 +108,7 @@ the named test or run has passed.
        then an access in the first cycle after the reset.
        ``formal/hondo_reg_bridge.sby``: an acknowledge only for a request
        raised since the reset, and answered for that request.
-     - Fix in RTL. Run and proof written, not run.
+     - Passed (bench at 732e22c). Proved with abc pdr.
    * - DR-7
      - With ``reg_addr`` going straight to ``clk_core`` flops and
        ``reg_rdata`` coming from a ``clk_core`` register, each port path is
@@ -118,7 +120,7 @@ the named test or run has passed.
      - ``signoff run --only timing`` in ``func`` at SS and FF, with the port,
        crossing and constrained checks. Bench accesses at random clock
        phases in ``+test=random`` and ``+test=regreset``.
-     - Fix in RTL and constraints. Not run.
+     - Fixed in RTL and constraints. After placement the crossings meet their 1.0 ns bound by more than 630 ps (run 01). The sign-off timing check has not run.
    * - DR-8
      - The SRAM read lands two cycles after its enable. With a registered
        read enable and two skid entries, reads go c0, c1, skip, c3, c4,
@@ -129,7 +131,7 @@ the named test or run has passed.
        128 + ``WB_DEPTH`` + 3.
      - ``+test=throughput``: (e0, e1) pairs over a window of 2,000 cycles
        must give 2000 ``prims_per_kcycle``.
-     - Fix in RTL. Run written, not run.
+     - Passed (bench at 732e22c).
    * - DR-9
      - The Liberty gives 1.345 pJ for each edge of ``wclk`` and ``rclk``.
        Ungated that is 4.7 mW per macro, and sign-off adds the specified
@@ -142,7 +144,7 @@ the named test or run has passed.
        3 mW, so the drop is judged conservatively.
      - Sign-off power and ir (``ir_drop_pct`` at most 3), and M6 overflow
        over the stacks in the first global route.
-     - Clock gates in RTL, grid script written. Not run.
+     - Clock gates in RTL, grid script written. Power and IR not run.
    * - DR-10
      - At 0.09 to 0.11 um\ :sup:`2` a cell, the 52% outline is 112 to
        115 um tall, while bands of 36, 67.2 and 12 um with halos need
@@ -154,7 +156,7 @@ the named test or run has passed.
      - The CI floorplan check (``scripts/check_floorplan.tcl``) holding the
        column band to the stack and both halos. First global route with no
        overflow in the north band.
-     - Floorplan script and check written. Not run.
+     - The stack does not fit. At ``WB_DEPTH`` 6 the north band needs 67 um for 956 wires and the column band is 38.9 um, so each engine's SRAMs sit side by side. The CI floorplan check passes. Global route not judged yet.
    * - DR-11
      - ``l2_in`` has no ready. Holding the L2 stages in reset for the
        minimum reset length loses every beat that arrives, and the two-cycle
@@ -165,7 +167,7 @@ the named test or run has passed.
      - ``+test=coreset``: core resets in mid-L2 traffic, every beat checked
        at ``l2_out`` two cycles later. The four-state simulation showing
        ``l2_out_valid`` known two cycles after ``l2_in_valid``.
-     - Fix in RTL. Run written, not run. Four-state simulation not written.
+     - Passed (bench at 732e22c). ``make xcheck`` finds no unknown control output.
    * - DR-12
      - ``MAP`` = {0, 0, 2, 3, 4, 5}. A primitive over columns 0 and 1
        covers two classes of engine 0, and a record holds one range, so the
@@ -177,7 +179,7 @@ the named test or run has passed.
      - ``+test=setup``: refused maps written during traffic, with readback
        and records unchanged and ``MAP_ERROR`` set. ``+test=random`` mixes
        them into traffic.
-     - Fix in RTL. Runs written, not run.
+     - Passed (bench at 732e22c).
    * - DR-13
      - The port-register window is 5% of the period, 57.5 ps at 870 MHz
        and 55.6 ps at 900 MHz. A register at 57 ps passes the base build,
@@ -201,7 +203,7 @@ the named test or run has passed.
        read back and used for binning is the old or the written one.
        ``formal/hondo_reg_bridge.sby``: the core completes only the current
        request.
-     - Fix in RTL. Run and proof written, not run.
+     - Passed (bench at 732e22c). Proved with abc pdr.
    * - R2-2
      - ``WB_DEPTH`` = 4, engine 0 stopped at 131 of 135 records, then
        back-to-back pairs that both hit engine 0. With present-state counts
@@ -214,7 +216,7 @@ the named test or run has passed.
      - ``+test=fill``: engine 0 stopped and filled by singles to 129, 131,
        133, 134 and 135 records, then back-to-back doubles for engine 0,
        with every record scored.
-     - Fix in RTL. Run written, not run.
+     - Passed (bench at 732e22c), filled to 129 to 135 records on each engine. No overflow proved at depths 2 and 6.
    * - R2-3
      - A read completes and its completion is still crossing into
        ``clk_reg`` when ``rst_core_n`` is asserted. If the core reset
@@ -226,7 +228,9 @@ the named test or run has passed.
      - ``+test=coreset``: ``rst_core_n`` at each cycle of register reads
        and writes. An acknowledge that still comes must carry the right
        data.
-     - Fix in RTL. Run written, not run.
+     - Passed (bench at 732e22c).
 
-Bench runs are named by their plusargs. No bench run, proof, flow step or
-sign-off run has been recorded against these rows yet.
+Bench runs are named by their plusargs. The bench results are those of
+the signoff bench at commit 732e22c. ``make formal``, ``make sim-depths``
+and ``make xcheck`` were run at commit 96c02c1. No sign-off timing, power or
+IR run has been recorded against these rows yet.
