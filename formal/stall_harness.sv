@@ -309,7 +309,10 @@ module stall_harness #(
       wire                wb_write = engine[e].built.slice.write_buffer.write_enable;
       wire [7:0]          fifo_stored = engine[e].built.slice.fifo.stored;
       wire                fifo_landing = engine[e].built.slice.fifo.landing;
-      wire [2:0]          skid_filled = engine[e].built.slice.output_stage.filled;
+      wire [1:0]          skid_held = engine[e].built.slice.output_stage.count;
+      wire                skid_valid = engine[e].built.slice.output_stage.valid;
+      wire [2:0]          skid_read_select = engine[e].built.slice.output_stage.read_select;
+      wire [2:0]          skid_write_select = engine[e].built.slice.output_stage.write_select;
       wire [7:0]          throttle_held = throttle.engine[e].held;
 
       reg [7:0] wb_count;
@@ -322,12 +325,12 @@ module stall_harness #(
         end
       end
 
-      wire [7:0] skid_count = {7'b0, skid_filled[0]} + {7'b0, skid_filled[1]} + {7'b0, skid_filled[2]};
+      wire [7:0] skid_count = {6'b0, skid_held};
       wire [7:0] stored_count = wb_count + fifo_stored + {7'b0, fifo_landing} + skid_count;
 
       // RECORD PLACES
       wire [WB_DEPTH*128-1:0] wb_entries = engine[e].built.slice.write_buffer.entries;
-      wire [383:0]            skid_entries = engine[e].built.slice.output_stage.entries;
+      wire [383:0]            skid_stored = engine[e].built.slice.output_stage.entries;
       wire [6:0]              read_addr = engine[e].built.slice.fifo.read_addr;
       wire [6:0]              write_addr = engine[e].built.slice.fifo.write_addr;
       wire                    read_enable = engine[e].built.slice.fifo.read_enable;
@@ -336,6 +339,15 @@ module stall_harness #(
       wire                    ram_read_mark = engine[e].built.slice.fifo.ram.low_half.rdata_out[32];
       wire [1:0]              b3_valid = engine[e].built.slice.b3_valid;
       wire [1:0]              b3_mark = {engine[e].built.slice.b3_record[160], engine[e].built.slice.b3_record[32]};
+
+      // skid entries from the read select on, oldest first
+      wire [383:0] skid_entries = skid_read_select[0] ? skid_stored :
+                                  skid_read_select[1] ? {skid_stored[127:0], skid_stored[383:128]} :
+                                  {skid_stored[255:0], skid_stored[383:256]};
+      wire [2:0]   skid_one_ahead = {skid_read_select[1:0], skid_read_select[2]};
+      wire [2:0]   skid_two_ahead = {skid_read_select[0], skid_read_select[2:1]};
+      wire [2:0]   skid_write_expected = (skid_held == 2'd1) ? skid_one_ahead :
+                                         (skid_held == 2'd2) ? skid_two_ahead : skid_read_select;
 
       wire [6:0] ram_distance = ram_addr - read_addr;
       wire       ram_live = ram_valid & ({1'b0, ram_distance} < fifo_stored);
@@ -361,8 +373,10 @@ module stall_harness #(
 
         always @(posedge clk) begin
           if (checking & rst_n) begin
-            // storage stays packed and the FIFO pointers agree with its count
-            assert (skid_filled == 3'b000 || skid_filled == 3'b001 || skid_filled == 3'b011 || skid_filled == 3'b111);
+            // storage stays packed, and the skid and FIFO pointers agree with their counts
+            assert (skid_read_select == 3'b001 || skid_read_select == 3'b010 || skid_read_select == 3'b100);
+            assert (skid_write_select == skid_write_expected);
+            assert (skid_valid == (skid_held != 2'd0));
             assert (wb_filled == (({{(WB_DEPTH-1){1'b0}}, 1'b1} << wb_count) - 1'b1));
             assert (write_addr == read_addr + fifo_stored[6:0]);
             assert (!read_enable || fifo_stored != 8'd0);
@@ -441,7 +455,7 @@ module stall_harness #(
             // no storage overflows
             assert (wb_count + arrive_count - {7'b0, wb_write} <= WB_DEPTH);
             assert (fifo_stored <= 8'd128);
-            assert (!(fifo_landing & ~take & (skid_filled == 3'b111)));
+            assert (!(fifo_landing & ~take & (skid_held == 2'd3)));
 
             // every record is held somewhere, and the throttle counts them all
             assert (stored_count == count);

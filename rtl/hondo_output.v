@@ -1,4 +1,4 @@
-// Output stage of one engine: a three-entry skid buffer whose head drives the engine port.
+// Output stage of one engine: a three-entry circular skid buffer in front of the engine port.
 module hondo_output (
   input  wire         clk,
   input  wire         rst_n,
@@ -14,46 +14,30 @@ module hondo_output (
   output wire         taken_event        // taken, one cycle later, for the record counter
 );
 
-  // Entry 0 is the head and is the output register itself.
-  reg  [2:0]   filled;
+  reg  [1:0]   count;                    // entries that hold a record
+  reg  [2:0]   write_select;             // one-hot, entry for the next landing read
+  reg  [2:0]   read_select;              // one-hot, entry offered to the engine
+  reg          valid;
+  reg          taken_last;
   wire [383:0] entries;
 
-  assign taken = filled[0] & eng_ready;
+  assign taken = valid & eng_ready;
 
   // READ CREDIT
   // A read lands two cycles after its enable, so reads in flight count as occupied entries.
-  wire [2:0] committed = {2'b0, filled[0]} + {2'b0, filled[1]} + {2'b0, filled[2]} + {2'b0, read_landing} + {2'b0, read_pending};
+  wire [2:0] committed = {1'b0, count} + {2'b0, read_landing} + {2'b0, read_pending};
 
   assign read_allowed = (committed <= 3'd2) | (taken & (committed == 3'd3));
 
   // SKID ENTRIES
-  wire [3:0] filled_ext = {1'b0, filled};
-  wire [2:0] filled_next;
-
+  // A landing read fills the entry at the write select and a take only moves the read select.
+  // The entry enables then come from registers alone, which keeps eng_ready off the 384 flops.
   genvar i;
+  genvar half;
   generate
     for (i = 0; i < 3; i = i + 1) begin : slot
-      wire at_end_shifted = filled_ext[i] & ~filled_ext[i+1];
-      wire at_end_in_place;
+      wire load = read_landing & write_select[i];
 
-      if (i == 0) begin : head
-        assign at_end_in_place = ~filled[0];
-      end else begin : tail
-        assign at_end_in_place = filled[i-1] & ~filled[i];
-      end
-
-      wire load = taken ? (filled_ext[i+1] | (at_end_shifted & read_landing)) : (at_end_in_place & read_landing);
-      wire [127:0] entry_next;
-
-      if (i == 2) begin : last
-        assign entry_next = read_data;
-      end else begin : inner
-        assign entry_next = (taken & filled[i+1]) ? entries[128*(i+1) +: 128] : read_data;
-      end
-
-      assign filled_next[i] = taken ? (filled_ext[i+1] | (at_end_shifted & read_landing)) : (filled[i] | (at_end_in_place & read_landing));
-
-      genvar half;
       for (half = 0; half < 2; half = half + 1) begin : data_group
         wire       gated_clk;
         reg [63:0] stored;
@@ -66,7 +50,7 @@ module hondo_output (
         );
 
         always @(posedge gated_clk) begin
-          stored <= entry_next[64*half +: 64];
+          stored <= read_data[64*half +: 64];
         end
 
         assign entries[128*i + 64*half +: 64] = stored;
@@ -74,21 +58,40 @@ module hondo_output (
     end
   endgenerate
 
-  reg taken_last;
+  // POINTERS AND COUNT
+  // Both outcomes of a take are formed ahead, so eng_ready only selects.
+  wire [2:0] write_select_next = read_landing ? {write_select[1:0], write_select[2]} : write_select;
+  wire [2:0] read_select_next = taken ? {read_select[1:0], read_select[2]} : read_select;
+
+  wire [1:0] count_kept = count + {1'b0, read_landing};
+  wire [1:0] count_drained = count_kept - 2'd1;
+  wire [1:0] count_next = taken ? count_drained : count_kept;
+  wire       valid_next = taken ? (|count_drained) : (|count_kept);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      filled <= 3'b000;
+      count <= 2'd0;
+      write_select <= 3'b001;
+      read_select <= 3'b001;
+      valid <= 1'b0;
       taken_last <= 1'b0;
     end else begin
-      filled <= filled_next;
+      count <= count_next;
+      write_select <= write_select_next;
+      read_select <= read_select_next;
+      valid <= valid_next;
       taken_last <= taken;
     end
   end
 
   assign taken_event = taken_last;
 
-  assign eng_valid = filled[0];
-  assign eng_data = entries[127:0];
+  // ENGINE PORT
+  wire [127:0] entry0_selected = entries[127:0] & {128{read_select[0]}};
+  wire [127:0] entry1_selected = entries[255:128] & {128{read_select[1]}};
+  wire [127:0] entry2_selected = entries[383:256] & {128{read_select[2]}};
+
+  assign eng_valid = valid;
+  assign eng_data = entry0_selected | entry1_selected | entry2_selected;
 
 endmodule

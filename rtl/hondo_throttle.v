@@ -94,16 +94,18 @@ module hondo_throttle #(
       // POSITION
       // A record reaching an engine with nothing outstanding marks its own number. After the
       // head is taken the mark is the taken number plus one, a lower bound until the next
-      // record lands in the head.
-      wire nothing_left = (held == 8'd0) | ((held == 8'd1) & take);
+      // record lands in the head. Both outcomes of a take are formed ahead, as for the occupancy.
+      wire        arrive_idle = (|arrive) & (held == 8'd0);
+      wire        arrive_last = (|arrive) & (held <= 8'd1);
+      wire [15:0] head_next = head + 16'd1;
+      wire [15:0] marked_kept = arrive_idle ? arrive_seq : marked;
+      wire [15:0] marked_taken = arrive_last ? arrive_seq : head_next;
 
       always @(posedge clk) begin
         if (!rst_n) begin
           marked <= 16'd0;
-        end else if ((|arrive) & nothing_left) begin
-          marked <= arrive_seq;
-        end else if (take) begin
-          marked <= head + 16'd1;
+        end else begin
+          marked <= take ? marked_taken : marked_kept;
         end
       end
 
