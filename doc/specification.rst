@@ -87,8 +87,7 @@ engine ready and no contention.
    * - 7
      - OUT
      - ``hondo_output``
-     - read data enter the three-entry skid buffer, whose head entry drives
-       ``engN_valid`` and ``engN_data``
+     - read data enter the three-entry skid buffer, ``engN_valid`` rises
 
 The remaining units have no stage of their own:
 
@@ -291,9 +290,16 @@ and the write masks tied high. Two 7-bit pointers and a count of stored
 records address the 128 entries. A record written at one edge can be read
 from the next, so a location is never read at the edge that writes it.
 
-The output stage reads ahead into a skid buffer of three 128-bit entries.
-``engN_valid`` and ``engN_data`` come from registers, and a record offered
-to an engine stays unchanged until it is taken.
+The output stage reads ahead into a skid buffer of three 128-bit entries,
+kept as a ring. A landing read loads the entry at a one-hot write select,
+and a take only rotates a one-hot read select. ``engN_valid`` is a register
+and ``engN_data`` is a 3:1 AND-OR mux of the entries by the read select, so
+a record offered to an engine stays unchanged until it is taken.
+
+The ring keeps ``engN_ready`` off the entries. Its input delay is 55% of the
+period, and in a shifting buffer the take steered the load and data selects
+of 384 flops and six clock gates, which missed by 13.9 ps after placement
+(run 01). Now it reaches only the selects, the count and the throttle.
 
 Skid depth
 ~~~~~~~~~~
@@ -525,6 +531,31 @@ at 0.09 to 0.11 um\ :sup:`2`, this gives:
 The outline thus lies near 170 to 180 by 113 to 120 um. The figures counted
 in the first synthesis replace this estimate and set the outline.
 
+The first synthesis counted 41,973 cells at ``WB_DEPTH`` 4, and each
+further entry costs about 4,760 cells, twice the estimate, since every
+entry brings its load steering as well as its 768 flops. Depth 6 comes
+nearest 50,000 cells, and ``flow/outline.tcl`` sizes the outline from that
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells at ``WB_DEPTH`` 6
+     - 51,211, of them 11,525 flops and 178 clock gates
+   * - A\ :sub:`std` after the scan swap
+     - 7,754.0 um\ :sup:`2`
+   * - core
+     - 180.252 x 118.800 um at 52.0%
+   * - die
+     - 184.572 x 123.120 um
+   * - north, column and south bands
+     - 66.96, 38.88 and 12.96 um, SRAMs side by side
+
+These figures come from the synthesis of the flow at commit 9ec5be3 with
+``WB_DEPTH`` 6.
+
 Regions
 ~~~~~~~
 
@@ -541,9 +572,10 @@ Regions
    * - engine columns
      - six columns of about 28 um, engine 0 at the west, about 6 um clear of
        the west and east edges
-     - two SRAMs stacked at the east side of each column (R0, pins facing
-       west into a 19 um channel), B3 at the head, then the write buffer and
-       the FIFO control
+     - the two SRAMs of the engine side by side, the low word mirrored (MY)
+       at the west side and the high word (R0) at the east side, pins facing
+       the channel between them, with B3, the write buffer and the FIFO
+       control in and above the channel
    * - south band
      - bottom 10 to 12 um
      - each engine's output stage over its own pins
@@ -585,7 +617,9 @@ with h the macro halo of about 2 um.
 - Column band. 67.2 um of stacked macros and two halos give about 71 um.
 
 The sum is 111 to 119 um, which is at or just above the estimated outline
-height. The north and south heights are therefore derived again from the
+height. The synthesized netlist settles it: 956 wires cross from the north
+units to the columns, so the north band needs 67 um, and the stack no longer
+fits. The north and south heights are therefore derived again from the
 synthesized cell area and the wires that cross each band. If the stack
 still does not fit, each engine's two macros go side by side with their
 pins facing a common channel, the column band shrinks to about 38 um, and
@@ -764,7 +798,7 @@ add 5% to each.
        early
      - 450
      - 1,165 / 1,127
-   * - output register to ``engN_data`` pin
+   * - skid entry through the 3:1 read mux to ``engN_data`` pin
      - 150
      - 483 / 465
    * - L2 pin to stage A, stage A to B, stage B to pin
@@ -783,6 +817,9 @@ first synthesis is counted, and ``WB_DEPTH`` is then set within 2 to 6 to
 come nearest 50,000 cells. The estimate reaches about 44,600 cells at
 depth 6. If the count stays far from 50,000, the planned size is corrected
 and the design is not padded. Throughput holds at every depth in the range.
+
+The first synthesis corrected the estimate: 41,973 cells at depth 4 and
+51,211 at depth 6, so ``WB_DEPTH`` is 6 (see Floorplan).
 
 Targets and who measures them
 -----------------------------
