@@ -8,6 +8,7 @@ module hondo_pd_tb;
   localparam real REG_PERIOD = 10.0;
   localparam int ERROR_LIMIT = 20;
   localparam int TILE = 8192;
+  localparam int EDGE_SKEWS [5] = '{0, 2, 5, 10, 64};
 
   typedef struct packed {
     logic [127:0] data;
@@ -1992,8 +1993,34 @@ module hondo_pd_tb;
     drain(5000);
   endtask
 
+  // Engine 0 stops with one record while the others run up to the limit. The first way sends a
+  // full pipeline right behind engine 0's record, which gives the furthest records at a low SKEW.
+  task automatic skew_edge_phase(int threshold);
+    int approach [3][$];
+    approach[0] = '{2, 3, 4, 5, 1, 2, 3, 4, 5, 1};
+    approach[1] = '{2, 3, 4, 5, 1, 2, 3, 4, 5, 1};
+    approach[2] = '{-1, -1, -1, -1, -1, 2, -1, -1, -1, -1, -1, 3, -1, -1, -1, -1, -1, 4};
+    reg_do(1'b1, ADDR_SKEW, 32'(threshold), ACK_BOUND);
+    for (int way = 0; way < 3; way++) begin
+      ready_mode[0] = READY_STOP;
+      if (way == 0) begin
+        push_pair(engine_slot(0), engine_slot(1));
+      end else begin
+        push_pair(engine_slot(0), empty_slot());
+        core_cycles(20);
+      end
+      set_pattern(approach[way]);
+      wait_stalled(40);
+      $display("SKEW %0d, approach %0d: %0d primitives taken ahead of engine 0", threshold, way,
+               outcome_next[outcome_first()] - position_min(outcome_first()));
+      drain(1000);
+    end
+  endtask
+
   task automatic test_skew();
     start_run();
+    foreach (EDGE_SKEWS[i])
+      skew_edge_phase(EDGE_SKEWS[i]);
     skew_phase(64, 1500);
     skew_phase(16383, 9500);
     read_all_counters();
