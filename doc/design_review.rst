@@ -88,7 +88,8 @@ the named test or run has passed.
        0 and engine 1 runs 65,536 ahead.
      - serious
      - Culled primitives take no sequence number, so the lag stays within
-       ``SKEW`` + 8. The threshold field is 14 bits.
+       ``SKEW`` + 1 (7 at small thresholds). The threshold field is 14
+       bits.
      - ``+test=skew``: engine 0 stopped while 70,000 off-screen primitives
        pass, then traffic, at ``SKEW`` = 64 and at 16,383. A 64-bit
        reference position checks the skew bound at every record.

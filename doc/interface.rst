@@ -264,9 +264,15 @@ The position of an engine is the sequence number of its oldest record that
 has not been taken at its output, or the next sequence number to be given
 if it has none outstanding. The block stops taking pairs while a pair would
 take an engine more than ``SKEW`` sequence numbers ahead of the slowest
-engine. The limit is kept to within a few pairs: no record is written for an
-engine whose sequence number is more than ``SKEW`` + 8 ahead of the
-position of the slowest engine at that time.
+engine. No record is written for an engine whose sequence number is more
+than ``SKEW`` + 1 ahead of the position of the slowest engine at that time,
+or more than 7 ahead where that is larger.
+
+Nor does the block stop early. While one engine holds a record that it does
+not take, every other engine is ready, no setup write waits and every
+primitive taken touches exactly one engine, the block keeps taking pairs
+until it has taken a primitive ``SKEW`` sequence numbers ahead of that
+engine's position.
 
 The block also stops taking pairs before any engine's storage would
 overflow. No sequence of inputs and ready patterns loses, duplicates or
@@ -286,6 +292,10 @@ The register port is a four-phase handshake in ``clk_reg``:
 3. The host lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again in the
    cycle after it sees ``reg_ack`` low.
+
+``reg_rdata`` changes only in the ``clk_reg`` cycle in which ``reg_ack``
+rises or in which a register-port reset takes effect. It holds its value at
+every other time, through a core reset as well.
 
 Registers
 ---------

@@ -259,18 +259,23 @@ from the last drained record alone, a rare engine's new record would sit
 in the FIFO looking about a hundred numbers behind, and the block would
 stall one or two cycles in fifty.
 
-The skew flags act late by four edges. The lag is registered from the
-positions, the flags from the lag and the accept from the flags, and the
-admitted pair takes its numbers as it enters B3. At most four pairs, eight
-numbers, are given in that time, so no record is written more than
-``SKEW`` + 8 numbers ahead of the slowest engine. Positions only move
+The skew flags would act late by four edges if they judged the lag alone.
+The lag is registered from the positions, the flags from the lag and the
+accept from the flags, and the admitted pair takes its numbers as it enters
+B3. So the registered margin (position plus threshold less the next
+number) is compared live with the numbers given since and the primitives
+still in IN to B2, which may take numbers. A record is then written at
+most ``SKEW`` + 1 numbers ahead of the slowest engine, or 7 ahead where
+that is larger, since at small thresholds the primitives already in IN to
+B2 carry the lead that far. Culled primitives count as pending until B2,
+so the block may stop a few numbers early, never late. Positions only move
 forward, which can only shorten the lag.
 
 The threshold field is 14 bits wide. Culled primitives take no number,
 which is what bounds the lag. Otherwise a stopped engine followed by 65,536
 off-screen primitives (which no flag stops, since their masks are empty)
 would wrap the 16-bit positions. With numbers only on primitives that touch
-an engine, the largest lag is 16,383 + 8 = 16,391, under half the 16-bit
+an engine, the largest lag is 16,383 + 1 = 16,384, under half the 16-bit
 range, so lags taken modulo 2\ :sup:`16` are exact with a wide margin
 whether they are compared signed or unsigned.
 

@@ -362,6 +362,9 @@ module hondo_pd_tb;
   realtime         reg_negedge_time;
   bit              ack_sample;
   logic [31:0]     rdata_sample;
+  logic [31:0]     rdata_before;
+  bit              ack_before;
+  bit              rdata_held;        // reg_rdata has carried an access's data
   int              edges_since_request;
   bit              ack_seen;
   realtime         ack_rise_time;
@@ -501,6 +504,11 @@ module hondo_pd_tb;
                      queue_at(h, e, 0).sequence_number);
   endfunction
 
+  // Furthest a record may be ahead of the slowest engine: SKEW + 1, or 7 if that is more.
+  function automatic longint unsigned skew_reach(logic [31:0] threshold);
+    return threshold + 1 > 7 ? longint'(threshold) + 1 : 7;
+  endfunction
+
   function automatic void check_output(int e, logic [127:0] data, bit first);
     bit agrees [OUTCOMES];
     int agreeing;
@@ -527,7 +535,7 @@ module hondo_pd_tb;
       if (outcome_live[h]) begin
         expect_t head;
         head = queue_at(h, e, 0);
-        if (head.sequence_number <= position_min(h) + head.skew_allowed + 8)
+        if (head.sequence_number <= position_min(h) + skew_reach(head.skew_allowed))
           skew_ok = 1'b1;
         if (head.culls_before > outcome_culls_low[h])
           outcome_culls_low[h] = head.culls_before;
@@ -535,10 +543,10 @@ module hondo_pd_tb;
     end
     leading = outcome_first();
     if (!skew_ok)
-      fail($sformatf("eng%0d record %0d is %0d ahead of the slowest engine, limit %0d + 8", e,
+      fail($sformatf("eng%0d record %0d is %0d ahead of the slowest engine, limit %0d", e,
                      queue_at(leading, e, 0).sequence_number,
                      queue_at(leading, e, 0).sequence_number - position_min(leading),
-                     queue_at(leading, e, 0).skew_allowed));
+                     skew_reach(queue_at(leading, e, 0).skew_allowed)));
     if (latency_on) begin
       int latency;
       latency = int'(core_cycle - 1 - queue_at(leading, e, 0).take_cycle);
@@ -1173,6 +1181,15 @@ module hondo_pd_tb;
           reg_was_reset = 1'b0;
       end
     end
+    // reg_rdata may change only as reg_ack rises, or where a port reset takes effect
+    if (reg_checking && rdata_held && rdata_sample != rdata_before && !(ack_sample && !ack_before)
+        && reg_low_edges != 4)
+      fail($sformatf("reg_rdata changed from %h to %h while reg_ack did not rise", rdata_before, rdata_sample));
+    if (reg_checking && ack_sample)
+      rdata_held = 1'b1;
+    rdata_before = rdata_sample;
+    ack_before = ack_sample;
+
     if (reg_checking) begin
       if (window) begin
         if (ack_sample)
@@ -2013,6 +2030,8 @@ module hondo_pd_tb;
       wait_stalled(40);
       $display("SKEW %0d, approach %0d: %0d primitives taken ahead of engine 0", threshold, way,
                outcome_next[outcome_first()] - position_min(outcome_first()));
+      if (outcome_next[outcome_first()] - position_min(outcome_first()) < threshold + 1)
+        fail($sformatf("the input stopped before a primitive %0d ahead of engine 0 was taken", threshold));
       drain(1000);
     end
   endtask
@@ -2272,6 +2291,9 @@ module hondo_pd_tb;
     reg_negedge_time = -1.0;
     ack_sample = 1'b0;
     rdata_sample = 32'd0;
+    rdata_before = 32'd0;
+    ack_before = 1'b0;
+    rdata_held = 1'b0;
     edges_since_request = 0;
     ack_seen = 1'b0;
     ack_rise_time = 0.0;
