@@ -20,8 +20,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts route finish gds views signoff \
-  ci ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds views signoff \
+  ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
+  check-final check-final-bad scan-shift picture
 
 all: place
 
@@ -32,11 +33,13 @@ hash = $(shell (echo '$(2)'; cat /dev/null $(1)) | sha256sum | cut -c1-16)
 stamp_valid = $(if $(wildcard $(2)),,$(shell rm -f $(STAMPS)/$(1).*))
 
 RTL := $(shell jq -r '.files[]' design.json)
-SYNTH_HASH := $(shell (echo '$(WB_DEPTH) $(DONT_USE)'; cat design.json $(RTL); \
+SYNTH_HASH := $(shell (echo '$(WB_DEPTH) $(DONT_USE)'; jq -c '{top, files, inc, macros}' design.json; cat $(RTL); \
   sed '/^\# TIMING CORNERS/,$$d' flow/config.mk) | sha256sum | cut -c1-16)
 OUTLINE_HASH := $(call hash,flow/outline.tcl flow/units.tcl,$(SYNTH_HASH))
-FLOORPLAN_HASH := $(call hash,flow/config.mk constraints/*.sdc flow/hondo_pd.pins flow/pins.tcl flow/pin_order.tcl flow/units.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/guides.tcl flow/tapcell.tcl flow/pdn.tcl,$(OUTLINE_HASH))
+# config.mk is split by stage: settings from CLOCK TREE on do not move the placement.
+PLACE_SETTINGS := $(shell sed '/^\# CLOCK TREE/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+FLOORPLAN_HASH := $(call hash,constraints/*.sdc flow/hondo_pd.pins flow/pins.tcl flow/pin_order.tcl flow/units.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/guides.tcl flow/tapcell.tcl flow/pdn.tcl,$(OUTLINE_HASH) $(PLACE_SETTINGS))
 GPLACE_HASH := $(call hash,flow/post_gplace.tcl flow/scan_stitch.tcl,$(FLOORPLAN_HASH))
 PLACE_HASH := $(call hash,,$(GPLACE_HASH))
 
@@ -92,10 +95,123 @@ report-placed: gplace
 	  | tee $(FLOW_WORK)/report_placed.txt
 	grep -E "GPL-004[0-7]" $(LOGS)/3_3_place_gp.log | tail -8 | tee -a $(FLOW_WORK)/report_placed.txt
 
-# LATER STAGES
-cts route finish gds views signoff:
+# CLOCK TREE AND ROUTING
+# Each stage hashes its own section of config.mk and its hooks.
+section = $(shell sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk | sha256sum | cut -c1-16)
+CTS_HASH := $(call hash,flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl,$(PLACE_HASH) $(call section,CLOCK TREE,GLOBAL ROUTE))
+GRT_HASH := $(call hash,flow/post_grt.tcl,$(CTS_HASH) $(call section,GLOBAL ROUTE,FINAL REPORT))
+ROUTE_HASH := $(call hash,,$(GRT_HASH))
+FINISH_HASH := $(call hash,flow/pre_final_report.tcl flow/post_final_report.tcl,$(ROUTE_HASH) $(call section,FINAL REPORT,REPORTS))
+GDS_HASH := $(call hash,,$(FINISH_HASH))
+
+$(call stamp_valid,cts,$(RESULTS)/4_cts.odb)
+$(call stamp_valid,grt,$(RESULTS)/5_1_grt.odb)
+$(call stamp_valid,route,$(RESULTS)/5_route.odb)
+$(call stamp_valid,finish,$(RESULTS)/6_final.odb)
+$(call stamp_valid,gds,$(RESULTS)/6_final.gds)
+
+cts: $(STAMPS)/cts.$(CTS_HASH)
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# Global route repairs timing on its own parasitics. Detailed routing should start only from a
+# global route with no overflow and timing nearly met, so read grt.txt first.
+grt: $(STAMPS)/grt.$(GRT_HASH)
+$(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/grt.*
+	$(ORFS) do-5_1_grt
+	grep -E "GRT-0(096|101|103|115|116)|Final congestion|Total|overflow" $(LOGS)/5_1_grt.log | tail -20 \
+	  > $(FLOW_WORK)/grt.txt || true
+	cat $(FLOW_WORK)/grt_timing.txt >> $(FLOW_WORK)/grt.txt
+	cat $(FLOW_WORK)/grt.txt
+	touch $@
+
+route: $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+finish: $(STAMPS)/finish.$(FINISH_HASH)
+$(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/finish.*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+gds: $(STAMPS)/gds.$(GDS_HASH)
+$(STAMPS)/gds.$(GDS_HASH): $(STAMPS)/finish.$(FINISH_HASH)
+	rm -f $(STAMPS)/gds.*
+	$(ORFS) do-gds
+	touch $@
+
+views:
 	@echo "make $@: this stage has no script yet" >&2
 	@exit 1
+
+# A small picture of the final layout for the README.
+picture: gds
+	HONDO_GDS=$(RESULTS)/6_final.gds HONDO_PICTURE=$(BUILD)/hondo_pd.png \
+	  HONDO_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $${PYTHON_EXE:-python3} scripts/layout_picture.py
+
+# SIGN-OFF
+# The command's own checks, then the project's scripts for what it does not measure. Both run even
+# when the first fails, and either failure fails the target.
+signoff: gds
+	status=0; \
+	signoff run signoff/hondo_pd.toml || status=1; \
+	$(MAKE) --no-print-directory check-final scan-shift || status=1; \
+	exit $$status
+
+# FINAL LAYOUT CHECKS
+# SLVT share, utilization, and port-register skew against the tree's 55 ps and 5% of both periods,
+# one corner a session.
+FINAL_ODB := $(RESULTS)/6_final.odb
+CHECK_FINAL = HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc \
+  HONDO_TREE_WINDOW=55 $(OPENROAD) scripts/check_final.tcl
+
+check-final: finish
+	HONDO_CORNER=WC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_WC.log
+	HONDO_CORNER=BC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_BC.log
+
+# SCAN SHIFT
+# The chains are traced on the final database, and a stream is shifted through all of them in the
+# final netlist, with cell models that Yosys builds from the slow Liberty.
+SCAN := $(BUILD)/scan
+SCAN_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+SCAN_CHAINS = HONDO_ODB=$(FINAL_ODB) HONDO_CHAINS=$(SCAN)/chains.txt $(OPENROAD) scripts/scan_chains.tcl
+
+$(SCAN)/cells.v: $(SCAN_LIBS)
+	mkdir -p $(SCAN)/libs
+	for lib in $(SCAN_LIBS); do zcat -f $$lib > $(SCAN)/libs/$$(basename $$lib .gz); done
+	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN)/libs/$(notdir $(lib:.gz=));) \
+	  write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+# Builds and runs the bench on one netlist: $(1) netlist, $(2) folder.
+define scan_sim
+	rm -rf $(2)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Mdir $(2) --top-module scan_shift_tb \
+	  tests/scan_shift_tb.sv $(1) $(SCAN)/cells.v $(VERIFY_ICG) $(VERIFY_SRAM) > $(2).build.log 2>&1
+	$(2)/Vscan_shift_tb | tee $(2).log
+	grep -q "^SCAN PASS" $(2).log
+endef
+
+scan-shift: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v
+	$(SCAN_CHAINS) | tee $(SCAN)/chains.log
+	$(call scan_sim,$(RESULTS)/6_final.v,$(SCAN)/final)
+
+# Each bad input breaks one thing in a copy of the final layout, and its check must fail on it.
+check-final-bad: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v
+	$(call expect_fail,slvt_heavy,slvt,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/slvt_heavy.tcl $(CHECK_FINAL))
+	$(call expect_fail,port_skew,skew,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/port_skew.tcl $(CHECK_FINAL))
+	$(call expect_fail,cell_bloat,utilization,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/cell_bloat.tcl $(CHECK_FINAL))
+	HONDO_MUTATE=tests/cases/scan_chain_cut.tcl HONDO_NETLIST=$(SCAN)/chain_cut.v $(SCAN_CHAINS)
+	@if ( $(call scan_sim,$(SCAN)/chain_cut.v,$(SCAN)/chain_cut) ) > $(SCAN)/bad_chain_cut.log 2>&1; then \
+	  echo "scan_chain_cut passed, but must fail" >&2; exit 1; fi
+	grep "^SCAN FAIL" $(SCAN)/chain_cut.log
 
 # CHECKS
 PLACED := $(RESULTS)/3_3_place_gp.odb
@@ -135,10 +251,16 @@ ci-bad: gplace
 	$(call expect_fail,chain_broken,chains,HONDO_MUTATE=tests/cases/chain_broken.tcl $(CHECK_FLOORPLAN))
 	$(call expect_fail,layers,layers,$(subst flow/config.mk,tests/cases/layers.mk,$(CHECK_FLOORPLAN)))
 
-ci:
-	signoff run signoff/hondo_pd.toml --only lock,design,bench
+# The function checks and the flow run side by side, each in its own folder.
+ci-function:
+	signoff run signoff/hondo_pd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-bad
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

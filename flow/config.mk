@@ -60,15 +60,42 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_gplace.tcl
 export HONDO_SCAN_CHAINS = 16
 
 # CLOCK TREE
+# The tree is built in LVT buffers with clock wires estimated on M5, which has about a third of the
+# platform's default clock wire resistance.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+
 # Port budgets follow the built tree, so the SDC is read again after CTS and timing is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HONDO_FUNC_SDC = $(PROJECT_ROOT)/constraints/hondo_pd_func.sdc
 
+# SRAM clock pins are hung on the register tree this much ahead of the mean register arrival.
+export HONDO_SRAM_CLOCK_LEAD = 50
+
+# TIMING REPAIR
+# Hold is repaired with margin at both corners, because the SRAM inputs need about 50 ps of hold
+# and sign-off reads hold one corner at a time with extracted parasitics.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_grt.tcl
+
+# Timing is repaired after the tree, with margin, and not again on the global route. With the
+# repair here, the detailed placement after 211 hold buffers moved cells by up to 43 um, and the
+# incremental route then spent over 20 minutes on the congestion that this left.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The kit's LEF has no antenna rules and no diode cell, and the repair still took minutes a pass.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/post_final_report.tcl
 
 # REPORTS
-# The flow's metric reports take minutes a stage at this size, so placed timing is read by
-# scripts/report_placed.tcl instead.
+# The flow's metric reports take minutes a stage at this size, so timing is read by the project's
+# own reports after each stage instead.
 export SKIP_REPORT_METRICS = 1

@@ -1,24 +1,37 @@
 Runs
 ====
 
+Every run that decided something, with the stage it reached. Setup figures are at SS in ``func``,
+hold figures the worse of SS and FF. Figures before the detailed route rest on placement or global
+route parasitics. Area is the standard-cell and macro area over the core.
+
 .. list-table::
    :header-rows: 1
 
    * - run
-     - commit
+     - record
      - stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - hold (ps)
+     - WNS
+     - TNS
+     - hold WNS
      - overflow
      - DRC
-     - area (um2)
-   * - :doc:`01 <01_trial_placement>`
-     - 9ec5be3
-     - detailed placement
-     - -9.3
-     - -9.3
-     - not run
-     - 4.55% of tiles (estimate)
-     - not run
-     - 19,743 die
+     - area
+   * - 1
+     - r01_baseline_cts.rst
+     - global route, stopped in antenna repair
+     - +5.1 ps (tree)
+     - 0 (tree)
+     - +8.9 ps (tree)
+     - 0
+     - not reached
+     - 55.4% before repair
+   * - 2
+     - r02_route.rst
+     - global route
+     - -31.3 ps
+     - -31.3 ps
+     - -35.3 ps
+     - 0
+     - not reached
+     - 58.3%

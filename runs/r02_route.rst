@@ -1,0 +1,89 @@
+Run 2: eng_ready fix, scan order by leaf, global route without repair
+=====================================================================
+
+This run took the RTL with the eng_ready timing fix (48,369 cells after synthesis, 13.5% SLVT),
+which gave a larger outline of 183.6 by 122.6 um at 52%. It carried the fixes from run 1:
+``ICGx4`` SRAM gates, chains in order of clock leaf, a buffered ``scan_en`` and no antenna
+repair.
+
+Clock tree
+----------
+
+The buffered scan enable took 850 buffers (``Inserted 850 buffers in 1 nets``). The reorder moved
+10,675 scan inputs and cut the hold work after the tree by more than half::
+
+    [INFO RSZ-0046] Found 2624 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5970 hold buffers.
+
+Of the hold buffers' loads, 1,439 are now scan inputs (5,821 in run 1). About 1,000 are output
+port buffers, since the outputs' -min 0 counts from the mean arrival and the 5% derates on the
+tree leave the port registers 20 to 30 ps of pessimism. Setup before repair was -49.5 ps, against
+-131.3 ps in run 1, and +9.8 ps after it.
+
+The SRAM gates landed on branches that put the SRAM pins 21 to 54 ps ahead of the register mean::
+
+    column\[2\].slice.fifo.ram.write_gate.gate on clkbuf_regs_0_clk_core: SRAM clock 273.8 ps, 53.2 ps before the register mean
+    column\[5\].slice.fifo.ram.read_gate.gate on clkbuf_2_2__f_clk_core: SRAM clock 305.6 ps, 21.3 ps before the register mean
+
+Column 0, 1, 4 and 5 have no branch nearer the target within 40 um, so their lead is 21 to 36 ps.
+
+Global route
+------------
+
+The first global route had no overflow (33.9% of the derated resources). Its timing repair
+inserted 211 hold buffers, and the detailed placement after it moved cells a long way::
+
+    total displacement      51214.5 u
+    max displacement           42.7 u
+    delta HPWL                    6 %
+
+The incremental route that followed then worked on congestion for over 20 minutes
+(``Disabled NDR (to reduce congestion) for net: clknet_0_column\[0\]...``) and was stopped. We
+now repair only after the tree (``SKIP_INCREMENTAL_REPAIR``), with its 10 ps hold margin. The
+second global route had no overflow and read at SS and FF::
+
+    tns max -31.28
+    worst slack max -31.28
+    worst slack min -35.31
+    regs.skew[1]$_SDFFE_PN0P_/QN ... throttle.engine[1].margin[15]$_SDFF_PN0_/D ... -31.28
+    l2_pipe.data_group[1].stage_a_data[4]$_DFF_P_/D ... 289.39  254.08  -35.31 (VIOLATED)
+
+One setup endpoint fails (the skew threshold into an engine's margin), and hold fails on L2
+stage A inputs at FF. We judged that near enough to start the detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+   * - cells after synthesis
+     - 51,211
+     - 48,369
+   * - setup WNS after the tree, before repair
+     - -131.3 ps
+     - -49.5 ps
+   * - hold buffers after the tree
+     - 10,376
+     - 5,970
+   * - cells after the tree
+     - 65,695
+     - 60,012
+   * - utilization after the tree
+     - 55.4% (before repair)
+     - 58.3%
+   * - port-register skew, WC / BC (placement wires)
+     - +27.8 ps / not read
+     - +31.0 / +26.3 ps
+   * - clk_core insertion delay, WC / BC
+     - 326.9 ps / not read
+     - 331.6 / 191.2 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - setup WNS / TNS at global route
+     - not reached
+     - -31.3 / -31.3 ps
+   * - hold WNS at global route
+     - not reached
+     - -35.3 ps (FF)
