@@ -121,7 +121,7 @@ the named test or run has passed.
      - ``signoff run --only timing`` in ``func`` at SS and FF, with the port,
        crossing and constrained checks. Bench accesses at random clock
        phases in ``+test=random`` and ``+test=regreset``.
-     - Fixed in RTL and constraints. After placement the crossings meet their 1.0 ns bound by more than 630 ps (run 01). The sign-off timing check has not run.
+     - Fixed in RTL and constraints. At the global route of run 2 the crossings meet their 1.0 ns bound by more than 730 ps. The sign-off timing check has not run.
    * - DR-8
      - The SRAM read lands two cycles after its enable. With a registered
        read enable and two skid entries, reads go c0, c1, skip, c3, c4,
@@ -157,7 +157,7 @@ the named test or run has passed.
      - The CI floorplan check (``scripts/check_floorplan.tcl``) holding the
        column band to the stack and both halos. First global route with no
        overflow in the north band.
-     - The stack does not fit. At ``WB_DEPTH`` 6 the north band needs 67 um for 956 wires and the column band is 38.9 um, so each engine's SRAMs sit side by side. The CI floorplan check passes. Global route not judged yet.
+     - The stack does not fit. At ``WB_DEPTH`` 6 the north band needs about 69 um for 911 wires and the column band is 38.9 um, so each engine's SRAMs sit side by side. The CI floorplan check passes. The global route of run 2 had no overflow on any layer.
    * - DR-11
      - ``l2_in`` has no ready. Holding the L2 stages in reset for the
        minimum reset length loses every beat that arrives, and the two-cycle
@@ -188,7 +188,7 @@ the named test or run has passed.
      - minor
      - The 870 MHz tree is built to 55 ps of the mean.
      - Own skew script on the 870 MHz layout, judged at both periods.
-     - Script not written. Not run.
+     - Script written (``scripts/check_final.tcl``), not yet run on a final layout. After the tree of run 2 the port registers lay within 31.0 ps (SS) and 26.3 ps (FF) of the mean, on placement wires.
    * - R2-1
      - A ``SCREEN`` write waits behind a stopped engine and ``rst_reg_n``
        pulses. The ``clk_reg`` address and data registers follow the pins

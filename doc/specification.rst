@@ -539,8 +539,8 @@ in the first synthesis replace this estimate and set the outline.
 The first synthesis counted 41,973 cells at ``WB_DEPTH`` 4, and each
 further entry costs about 4,760 cells, twice the estimate, since every
 entry brings its load steering as well as its 768 flops. Depth 6 comes
-nearest 50,000 cells, and ``flow/outline.tcl`` sizes the outline from that
-netlist:
+nearest 50,000 cells, and ``flow/outline.tcl`` sizes the outline from the
+netlist of the frozen RTL:
 
 .. list-table::
    :header-rows: 1
@@ -548,18 +548,25 @@ netlist:
    * - item
      - value
    * - cells at ``WB_DEPTH`` 6
-     - 51,211, of them 11,525 flops and 178 clock gates
+     - 48,369, of them 11,561 flops and 178 clock gates
    * - A\ :sub:`std` after the scan swap
-     - 7,754.0 um\ :sup:`2`
+     - 7,633.5 um\ :sup:`2`
    * - core
-     - 180.252 x 118.800 um at 52.0%
+     - 179.280 x 118.260 um at 51.9%
    * - die
-     - 184.572 x 123.120 um
+     - 183.600 x 122.580 um (22,506 um\ :sup:`2`)
    * - north, column and south bands
-     - 66.96, 38.88 and 12.96 um, SRAMs side by side
+     - 68.58, 38.88 and 10.80 um, SRAMs side by side
 
-These figures come from the synthesis of the flow at commit 9ec5be3 with
-``WB_DEPTH`` 6.
+These figures come from the synthesis of run 2 (see the run records), on
+the RTL of commit dc1afe4.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit dc1afe4 with ``WB_DEPTH`` = 6, and with it the
+outline of 183.600 x 122.580 um. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in the run records.
 
 Regions
 ~~~~~~~
@@ -622,9 +629,9 @@ with h the macro halo of about 2 um.
 - Column band. 67.2 um of stacked macros and two halos give about 71 um.
 
 The sum is 111 to 119 um, which is at or just above the estimated outline
-height. The synthesized netlist settles it: 956 wires cross from the north
-units to the columns, so the north band needs 67 um, and the stack no longer
-fits. The north and south heights are therefore derived again from the
+height. The synthesized netlist settles it: 911 wires cross from the north
+units to the columns, so the north band needs about 69 um, and the stack no
+longer fits. The north and south heights are therefore derived again from the
 synthesized cell area and the wires that cross each band. If the stack
 still does not fit, each engine's two macros go side by side with their
 pins facing a common channel, the column band shrinks to about 38 um, and
@@ -824,7 +831,8 @@ depth 6. If the count stays far from 50,000, the planned size is corrected
 and the design is not padded. Throughput holds at every depth in the range.
 
 The first synthesis corrected the estimate: 41,973 cells at depth 4 and
-51,211 at depth 6, so ``WB_DEPTH`` is 6 (see Floorplan).
+51,211 at depth 6, so ``WB_DEPTH`` is 6. The ring skid buffer then brought
+depth 6 to 48,369 cells (see Floorplan).
 
 Targets and who measures them
 -----------------------------

@@ -6,6 +6,10 @@ which gave a larger outline of 183.6 by 122.6 um at 52%. It carried the fixes fr
 ``ICGx4`` SRAM gates, chains in order of clock leaf, a buffered ``scan_en`` and no antenna
 repair.
 
+.. image:: r02_route.png
+
+The picture shows the database after the tree (cells and M1 to M4).
+
 Clock tree
 ----------
 

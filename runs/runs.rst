@@ -17,6 +17,15 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - overflow
      - DRC
      - area
+   * - trial
+     - 01_trial_placement.rst
+     - detailed placement (``WB_DEPTH`` 4, ideal clocks)
+     - -9.3 ps
+     - -9.3 ps
+     - not run
+     - 4.55% of tiles (placer estimate)
+     - not reached
+     - 52.0% before placement
    * - 1
      - r01_baseline_cts.rst
      - global route, stopped in antenna repair

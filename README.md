@@ -8,40 +8,61 @@ engine owns one class of a fixed 3x2 checkerboard of tiles, so records
 reach an engine in primitive order without reorder storage. A skew
 throttle keeps the engines within a programmed distance of each other, and
 a 512-bit L2 return bus passes through the block with a fixed latency of
-two cycles. The block is one flat level in ASAP7, about 51,000 cells and
+two cycles. The block is one flat level in ASAP7, about 48,000 cells and
 twelve `fakeregfile_128x64` SRAMs, built for 870 MHz with a 900 MHz timing
 ECO to follow.
 
-![placed layout](runs/01_trial_placement.png)
+![layout after the clock tree, run 2](runs/r02_route.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the stall-loop
-proofs and the flow through placement are in place; the clock tree,
-routing, GDS and the full sign-off run are the current work.
+The design is **not signed off**. The RTL is frozen at commit dc1afe4
+(`WB_DEPTH` 6, outline 183.6 x 122.6 um). The bench, coverage, mutants and
+the stall-loop proofs pass. The layout has been taken through the clock
+tree and a global route with no overflow; the detailed route of run 2 was
+still running when these figures were taken, so no routed database, GDS or
+full sign-off run exists yet.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | -9.3 ps after detailed placement, ideal clocks (`WB_DEPTH` 4) | runs/01 |
-| throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`), 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | bench |
+| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | -31.3 ps at global route (one endpoint), +9.8 ps after the tree on placement wires | run 2 |
+| hold at FF | slack >= 0 | -35.3 ps at global route (L2 stage A inputs) | run 2 |
+| global route overflow | none | 0 on every layer | run 2 |
+| port registers within the window | 5% of the period, built to 55 ps | 31.0 ps (SS), 26.3 ps (FF) after the tree, placement wires | run 2 |
+| throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | bench |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | bench |
-| cells | about 50,000 | 51,211 at `WB_DEPTH` 6 | synthesis |
-| outline | 3:2 at 52% | 184.6 x 123.1 um die | synthesis |
-| SLVT share | 28% of cells | 13.0% after synthesis | synthesis |
-| hold at FF, IR drop, DRC, LVS, power | limits file | not run yet | |
+| coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| cells | about 50,000 | 48,369 at `WB_DEPTH` 6 after synthesis | run 2 |
+| outline | 3:2 at 52% | 183.6 x 122.6 um die, 51.9% | run 2 |
+| SLVT share | 28% of cells | 13.5% after synthesis; not measured on a final netlist | run 2 |
+| IR drop, DRC, LVS, power, equivalence | limits file | not run | |
 | 900 MHz ECO | three rounds, 5% of instances | not started | |
 
-Figures come from commit 732e22c and the runs named in runs/runs.rst.
+Function figures come from `signoff run --only lock,design,bench,coverage,mutants`
+at commit 91d5902; layout figures from runs/r02_route.rst (flow of commit
+3fd8431 on the RTL of dc1afe4).
 
-Closed: the bench passes (ten runs), coverage passes, mutants pass the bars
-(28 of 30, 18 of 20; survivors listed in tb/pending), the stall loop is
-proved free of overflow at `WB_DEPTH` 2 and 6, the register bridge is
-proved against resets of either side, and the CI flow reaches global
-placement with its floorplan, scan and constraint checks.
+Closed: the bench (ten runs), coverage and mutants; the stall loop is
+proved free of overflow at `WB_DEPTH` 2 and 6 and in order on two engine
+columns; the register bridge is proved against resets of either side; the
+CI flow reaches global placement with its floorplan, scan and constraint
+checks, and each check fails on its bad input in tests/cases.
 
-Open: clock tree, routing, GDS, the full sign-off run in both modes, the
-project's back-end scripts (SLVT share, port-register window, scan shift
-simulation) on a final layout, the hand-off views and the 900 MHz ECO.
+Open:
+
+- Detailed route, fill, GDS and the full `signoff run` in both modes, with
+  every miss listed in signoff/pending.
+- The setup miss on `throttle.engine[*].margin` (the skew threshold into a
+  16-bit sum) and the hold misses on the L2 inputs at FF, which no repair
+  has touched since the global route. Both are for a scripted repair on the
+  routed database.
+- The project's back-end scripts (`scripts/check_final.tcl` for SLVT share,
+  port-register window at 1.149 and 1.111 ns and utilization, and the scan
+  shift simulation `tests/scan_shift_tb.sv`) are written but have not run
+  on a final layout.
+- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the
+  900 MHz ECO.
 
 ## Tools
 
@@ -56,15 +77,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/hondo_pd.toml --only lock,design,bench`, the
-flow through global placement with its checks, `signoff run --early` on
-the placed database, and the bad-input cases that each check must fail on.
+It runs `signoff run signoff/hondo_pd.toml --only lock,design,bench,coverage,mutants`
+beside the flow through global placement with its checks, `signoff run
+--early` on the placed database, and the bad-input cases that each check
+must fail on.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place` | flow stages, each rebuilt only when the content of its inputs changes |
+| `make cts`, `grt`, `route`, `finish`, `gds` | later stages; `grt` writes build/flow/grt_timing.txt before the detailed route |
+| `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
 | `make report-placed` | worst paths after global placement |
 | `make formal` | stall-loop proofs at `WB_DEPTH` 2 and 6 |
 | `make sim-depths` | throughput simulation at `WB_DEPTH` 2 and 6 |
