@@ -190,21 +190,27 @@ $(SCAN)/cells.v: $(SCAN_LIBS)
 	  write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
+# The SRAM clock gates are ICGx4, which has the ICGx1 model's function under another name.
+$(SCAN)/icg_x4.v: $(BUILD)/verify/icg_model.v
+	awk '/^module ICGx1_ASAP7_75t_L/,/^endmodule/' $< | sed 's/ICGx1_ASAP7_75t_L/ICGx4_ASAP7_75t_L/' > $@.tmp
+	grep -q '^module ICGx4_ASAP7_75t_L' $@.tmp
+	mv $@.tmp $@
+
 # Builds and runs the bench on one netlist: $(1) netlist, $(2) folder.
 define scan_sim
 	rm -rf $(2)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Mdir $(2) --top-module scan_shift_tb \
-	  tests/scan_shift_tb.sv $(1) $(SCAN)/cells.v $(VERIFY_ICG) $(VERIFY_SRAM) > $(2).build.log 2>&1
+	  tests/scan_shift_tb.sv $(1) $(SCAN)/cells.v $(VERIFY_ICG) $(SCAN)/icg_x4.v $(VERIFY_SRAM) > $(2).build.log 2>&1
 	$(2)/Vscan_shift_tb | tee $(2).log
 	grep -q "^SCAN PASS" $(2).log
 endef
 
-scan-shift: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v
+scan-shift: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
 	$(SCAN_CHAINS) | tee $(SCAN)/chains.log
 	$(call scan_sim,$(RESULTS)/6_final.v,$(SCAN)/final)
 
 # Each bad input breaks one thing in a copy of the final layout, and its check must fail on it.
-check-final-bad: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v
+check-final-bad: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
 	$(call expect_fail,slvt_heavy,slvt,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/slvt_heavy.tcl $(CHECK_FINAL))
 	$(call expect_fail,port_skew,skew,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/port_skew.tcl $(CHECK_FINAL))
 	$(call expect_fail,cell_bloat,utilization,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/cell_bloat.tcl $(CHECK_FINAL))

@@ -91,3 +91,70 @@ stage A inputs at FF. We judged that near enough to start the detailed route.
    * - hold WNS at global route
      - not reached
      - -35.3 ps (FF)
+
+Detailed route and final report
+-------------------------------
+
+The detailed route took 89 minutes on eight threads and converged in five passes::
+
+    [INFO DRT-0199]   Number of violations = 24746.
+    [INFO DRT-0199]   Number of violations = 4517.
+    [INFO DRT-0199]   Number of violations = 3422.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 576070 um.
+
+The final report, with the extracted parasitics read for each corner, gave::
+
+    tns max -8.12
+    worst slack max -8.12
+    worst slack min -40.54
+    eng5_data[72] (output)                814.62  822.73   -8.12 (VIOLATED)
+    l2_pipe.data_group[7].stage_a_data[52]$_DFF_P_/SI ... 266.79  226.25  -40.54 (VIOLATED)
+
+Setup misses on one engine output bit. Hold misses at FF on the shift paths through L2 stage A.
+The flow's static drop was 6.7 mV on VDD and 11.7 mV on VSS at the platform's estimate.
+
+Port-register skew
+------------------
+
+The project's check on the final layout failed where the placement estimate had passed::
+
+    clk_core WC: insertion 313.9 ps over 11503 registers, 3986 port registers, worst +80.4 ps (l2_pipe.data_group\[4\].stage_a_data\[1\]$_DFF_P_)
+    clk_core BC: insertion 185.4 ps over 11503 registers, 3986 port registers, worst +63.8 ps (l2_pipe.data_group\[4\].stage_a_data\[1\]$_DFF_P_)
+
+The late registers are the L2 stage A flops. Their clock gates drive 64 flops each with no leaf
+buffer (``Leaf buffers 0`` in the tree's report), spread over the height of the SRAM band, where
+the clock wires cannot use M1 to M4 over the macros. The M5 estimate under which the tree was
+balanced did not hold for these nets after routing. The same late clock is behind the hold misses
+on the stage A shift paths. We have not yet tested a fix. The candidates are a leaf buffer in each
+L2 group (a smaller CTS_CLUSTER_DIAMETER, or splitting the gated nets) and clock routing from M5
+up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final layout, extracted)
+     - WC (SS)
+     - BC (FF)
+   * - setup WNS / TNS
+     - -8.1 / -8.1 ps
+     - +180.9 ps
+   * - hold WNS
+     - -16.1 ps
+     - -40.5 ps
+   * - clk_core insertion delay (register mean)
+     - 313.9 ps
+     - 185.4 ps
+   * - worst port register from the mean
+     - +80.4 ps
+     - +63.8 ps
+   * - SLVT share
+     - 7.1% (4,271 of 60,012 cells)
+     -
+   * - utilization
+     - 58.3%
+     -
+   * - router violations
+     - 0
+     -

@@ -37,10 +37,10 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 55.4% before repair
    * - 2
      - r02_route.rst
-     - global route
-     - -31.3 ps
-     - -31.3 ps
-     - -35.3 ps
+     - GDS, partial sign-off
+     - -8.1 ps (-31.3 ps at global route)
+     - -8.1 ps (-31.3 ps at global route)
+     - -40.5 ps FF (-35.3 ps at global route)
      - 0
-     - not reached
+     - 0 router markers, KLayout DRC not run
      - 58.3%

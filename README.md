@@ -19,16 +19,18 @@ ECO to follow.
 The design is **not signed off**. The RTL is frozen at commit dc1afe4
 (`WB_DEPTH` 6, outline 183.6 x 122.6 um). The bench, coverage, mutants and
 the stall-loop proofs pass. The layout has been taken through the clock
-tree and a global route with no overflow; the detailed route of run 2 was
-still running when these figures were taken, so no routed database, GDS or
-full sign-off run exists yet.
+tree, a global route with no overflow and a detailed route with no
+violations, and the flow's final report read it with extracted parasitics.
+The full sign-off run on that layout had not finished at this commit, so
+there is no sign-off verdict and no signoff/pending yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | -31.3 ps at global route (one endpoint), +9.8 ps after the tree on placement wires | run 2 |
-| hold at FF | slack >= 0 | -35.3 ps at global route (L2 stage A inputs) | run 2 |
+| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | -8.1 ps routed and extracted (`eng5_data[72]`, one endpoint); -31.3 ps at global route | run 2 |
+| hold at SS / FF | slack >= 0 | -16.1 / -40.5 ps routed (shift paths through L2 stage A) | run 2 |
+| detailed route | no violations | 0 after five passes | run 2 |
 | global route overflow | none | 0 on every layer | run 2 |
-| port registers within the window | 5% of the period, built to 55 ps | 31.0 ps (SS), 26.3 ps (FF) after the tree, placement wires | run 2 |
+| port registers within the window | 5% of the period, built to 55 ps | 80.4 ps (SS), 63.8 ps (FF) on the routed layout: missed, L2 stage A gated nets have no leaf buffer | run 2 |
 | throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | bench |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | bench |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
@@ -53,10 +55,11 @@ Open:
 
 - Detailed route, fill, GDS and the full `signoff run` in both modes, with
   every miss listed in signoff/pending.
-- The setup miss on `throttle.engine[*].margin` (the skew threshold into a
-  16-bit sum) and the hold misses on the L2 inputs at FF, which no repair
-  has touched since the global route. Both are for a scripted repair on the
-  routed database.
+- The port-register window and the hold misses, both caused by the late
+  clock of the L2 stage A flops (gated nets of 64 flops with no leaf buffer
+  over the SRAM band), and the 8.1 ps setup miss on one engine output bit.
+  The tree fix is untested; a scripted repair on the routed database follows
+  it.
 - The project's back-end scripts (`scripts/check_final.tcl` for SLVT share,
   port-register window at 1.149 and 1.111 ns and utilization, and the scan
   shift simulation `tests/scan_shift_tb.sv`) are written but have not run
