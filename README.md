@@ -21,8 +21,10 @@ The design is **not signed off**. The RTL is frozen at commit dc1afe4
 the stall-loop proofs pass. The layout has been taken through the clock
 tree, a global route with no overflow and a detailed route with no
 violations, and the flow's final report read it with extracted parasitics.
-The full sign-off run on that layout had not finished at this commit, so
-there is no sign-off verdict and no signoff/pending yet.
+A sign-off run of the timing and layout groups on that layout gave
+SIGNOFF FAIL on slack, clocks and electrical; each miss stands in
+signoff/pending with its figure. Function and logic groups, power, IR, DRC
+and LVS have not run on it.
 
 | target | limit | measured | source |
 |---|---|---|---|
