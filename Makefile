@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds views signoff \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco views signoff \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift picture
 
@@ -146,19 +146,46 @@ $(STAMPS)/gds.$(GDS_HASH): $(STAMPS)/finish.$(FINISH_HASH)
 	$(ORFS) do-gds
 	touch $@
 
+# ECO
+# One scripted round of repair on the routed database (flow/eco.tcl), in the flow variant 'eco',
+# followed by the flow's own final report and GDS for that variant. Sign-off and the project's
+# final checks read the variant 'eco'. The script ends by printing 'ECO complete', and the flow's
+# 'run' target hides its exit status, so that line is required.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco
+ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+ECO_HASH := $(call hash,flow/eco.tcl,$(GDS_HASH) $(shell sed -n '/^\# ECO/,$$p' flow/config.mk | sha256sum | cut -c1-16))
+$(call stamp_valid,eco,$(ECO_RESULTS)/6_final.gds)
+
+eco: $(STAMPS)/eco.$(ECO_HASH)
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/gds.$(GDS_HASH)
+	rm -f $(STAMPS)/eco.*
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO complete' $(ECO_LOGS)/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(ECO_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco.txt
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	touch $@
+
 views:
 	@echo "make $@: this stage has no script yet" >&2
 	@exit 1
 
 # A small picture of the final layout for the README.
-picture: gds
-	HONDO_GDS=$(RESULTS)/6_final.gds HONDO_PICTURE=$(BUILD)/hondo_pd.png \
+picture: eco
+	HONDO_GDS=$(ECO_RESULTS)/6_final.gds HONDO_PICTURE=$(BUILD)/hondo_pd.png \
 	  HONDO_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $${PYTHON_EXE:-python3} scripts/layout_picture.py
 
 # SIGN-OFF
 # The command's own checks, then the project's scripts for what it does not measure. Both run even
 # when the first fails, and either failure fails the target.
-signoff: gds
+signoff: eco
 	status=0; \
 	signoff run signoff/hondo_pd.toml || status=1; \
 	$(MAKE) --no-print-directory check-final scan-shift || status=1; \
@@ -167,11 +194,11 @@ signoff: gds
 # FINAL LAYOUT CHECKS
 # SLVT share, utilization, and port-register skew against the tree's 55 ps and 5% of both periods,
 # one corner a session.
-FINAL_ODB := $(RESULTS)/6_final.odb
-CHECK_FINAL = HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc \
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+CHECK_FINAL = HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(ECO_RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc \
   HONDO_TREE_WINDOW=55 $(OPENROAD) scripts/check_final.tcl
 
-check-final: finish
+check-final: eco
 	HONDO_CORNER=WC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_WC.log
 	HONDO_CORNER=BC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_BC.log
 
@@ -205,12 +232,12 @@ define scan_sim
 	grep -q "^SCAN PASS" $(2).log
 endef
 
-scan-shift: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
+scan-shift: eco $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
 	$(SCAN_CHAINS) | tee $(SCAN)/chains.log
-	$(call scan_sim,$(RESULTS)/6_final.v,$(SCAN)/final)
+	$(call scan_sim,$(ECO_RESULTS)/6_final.v,$(SCAN)/final)
 
 # Each bad input breaks one thing in a copy of the final layout, and its check must fail on it.
-check-final-bad: finish $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
+check-final-bad: eco $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
 	$(call expect_fail,slvt_heavy,slvt,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/slvt_heavy.tcl $(CHECK_FINAL))
 	$(call expect_fail,port_skew,skew,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/port_skew.tcl $(CHECK_FINAL))
 	$(call expect_fail,cell_bloat,utilization,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/cell_bloat.tcl $(CHECK_FINAL))

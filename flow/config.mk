@@ -54,6 +54,12 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# Electrical repair aims 20% inside the slew and capacitance limits. In run 2 the routed L2 stage
+# nets across the SRAM band came out up to 517 ps against the 320 ps limit, above the placement
+# estimate on which they had been repaired.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Global placement starts from the guide seeds that flow/guides.tcl sets, not from the centre.
 export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_gplace.tcl
@@ -63,6 +69,14 @@ export HONDO_SCAN_CHAINS = 16
 # The tree is built in LVT buffers with clock wires estimated on M5, which has about a third of the
 # platform's default clock wire resistance.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# The clock gates are sinks of the builder's macro tree, whose leaves by default gather up to four
+# gates across 67.2 um (the SRAM stack's height). In run 2 one such leaf fed the L2 stage A gates
+# at the west edge through a delay buffer and 60 um of wire, and those port registers arrived
+# +80 ps from the mean. Leaves of at most 20 um brought them to +33 ps at global route (an
+# experiment from run 2's placement, recorded in runs/r03_route.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -macro_clustering_max_diameter 20 -macro_clustering_size 4
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 
 # Port budgets follow the built tree, so the SDC is read again after CTS and timing is repaired there.
@@ -76,8 +90,12 @@ export HONDO_SRAM_CLOCK_LEAD = 50
 # TIMING REPAIR
 # Hold is repaired with margin at both corners, because the SRAM inputs need about 50 ps of hold
 # and sign-off reads hold one corner at a time with extracted parasitics.
+# The setup margin covers the step from placement to global route parasitics, which took 26 ps
+# on the worst endpoint in the clock tree experiment of run 3. A hold margin of 20 ps ran into the
+# resizer's buffer limit (RSZ-0060 after 11,474 buffers, 11,044 endpoints), so hold keeps 10 ps
+# and what is left after routing goes to the ECO (flow/eco.tcl).
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 30
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_grt.tcl
@@ -99,3 +117,10 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/post_final_report.tcl
 # The flow's metric reports take minutes a stage at this size, so timing is read by the project's
 # own reports after each stage instead.
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# Margins of the scripted repair on the routed database (flow/eco.tcl), which is timed with
+# extracted parasitics and timed again from a fresh extraction after its route.
+export HONDO_ECO_SLEW_MARGIN = 10
+export HONDO_ECO_SETUP_MARGIN = 5
+export HONDO_ECO_HOLD_MARGIN = 8

@@ -91,6 +91,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
 source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
 
+# ELECTRICAL REPAIR AFTER THE REORDER
+# The reorder gives flops new scan neighbours after the placement's last electrical repair. In run 2
+# an L2 stage A output that also fed a distant scan input reached 462 ps of slew against 320.
+estimate_parasitics -placement
+repair_design_helper
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean arrival of the finished tree, so the constraints are read
 # again here, once, before timing is repaired. A second reading would replace delays that have a

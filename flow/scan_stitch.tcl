@@ -147,6 +147,57 @@ foreach chain $chains {
   incr index
 }
 
+# SCAN PORT BUFFERS
+# The scan inputs and the scan enable had no load in the RTL when the flow buffered the ports, so
+# each port that now reaches a flop directly gets its input buffer here, beside its pin. Without it
+# sign-off finds a port that switches with no buffer (run 2: scan_in[11] to [15] and scan_en).
+set port_buffers 0
+set scan_ports [list scan_en]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend scan_ports scan_in\[$chain\]
+}
+foreach port $scan_ports {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  # The buffer is made in the database itself: the resizer's insert_buffer stops here with
+  # EST-0104, since the placement parasitics are already estimated.
+  set name [string map {[ _ ] _} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_port_buffer]
+  $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  incr port_buffers
+}
+puts "scan port buffers: $port_buffers"
+foreach port $scan_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      utl::error FLW 31 "$port still reaches [[$iterm getInst] getName] with no buffer"
+    }
+  }
+}
+
 # SUPPLIES
 # Port buffers came in after the power grid, so their supply pins join it here.
 global_connect

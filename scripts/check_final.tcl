@@ -66,6 +66,10 @@ if {$::env(HONDO_SPEF) eq "placement"} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+} elseif {$::env(HONDO_SPEF) eq "global_route"} {
+  # After global routing, on the routes' own parasitics: the stage at which a run is judged.
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
 } elseif {[file exists $::env(HONDO_SPEF)]} {
   read_spef $::env(HONDO_SPEF)
 } else {
