@@ -154,7 +154,7 @@ $(STAMPS)/gds.$(GDS_HASH): $(STAMPS)/finish.$(FINISH_HASH)
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
-ECO_HASH := $(call hash,flow/eco.tcl,$(GDS_HASH) $(shell sed -n '/^\# ECO/,$$p' flow/config.mk | sha256sum | cut -c1-16))
+ECO_HASH := $(call hash,flow/eco.tcl flow/eco_pdn.tcl,$(GDS_HASH) $(shell sed -n '/^\# ECO/,$$p' flow/config.mk | sha256sum | cut -c1-16))
 $(call stamp_valid,eco,$(ECO_RESULTS)/6_final.gds)
 
 eco: $(STAMPS)/eco.$(ECO_HASH)
@@ -173,9 +173,20 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/gds.$(GDS_HASH)
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-views:
-	@echo "make $@: this stage has no script yet" >&2
-	@exit 1
+# HAND-OFF VIEWS
+# LEF abstract, Liberty at SS and FF (one corner a session), netlist and SDC from flow/views.tcl,
+# beside the final GDS and SPEF, all under build/views.
+VIEWS := $(BUILD)/views
+VIEW = HONDO_ODB=$(ECO_RESULTS)/6_final.odb HONDO_SPEF=$(ECO_RESULTS)/6_final.spef \
+  HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
+
+views: eco
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	HONDO_CORNER=WC $(VIEW) | tee $(VIEWS)/WC.log
+	HONDO_CORNER=BC $(VIEW) | tee $(VIEWS)/BC.log
+	grep -q "^views: WC written" $(VIEWS)/WC.log
+	grep -q "^views: BC written" $(VIEWS)/BC.log
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(VIEWS)/
 
 # A small picture of the final layout for the README.
 picture: eco

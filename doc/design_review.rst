@@ -145,7 +145,12 @@ the named test or run has passed.
        3 mW, so the drop is judged conservatively.
      - Sign-off power and ir (``ir_drop_pct`` at most 3), and M6 overflow
        over the stacks in the first global route.
-     - Clock gates in RTL, grid script written. Power and IR not run.
+     - Passed on run 2's layout: sign-off power read 72.1 mW (53.2 mW of it
+       in the macros, with the 3 mW each) and ir 1.12% (7.8 mV) against 3%.
+       The M6 via stacks over the straps broke the deck's maximum M6 width
+       (M6.W.2); the ECO stage builds them again with at most four rows of
+       cuts (``flow/eco_pdn.tcl``). Not yet run on a final layout with that
+       grid.
    * - DR-10
      - At 0.09 to 0.11 um\ :sup:`2` a cell, the 52% outline is 112 to
        115 um tall, while bands of 36, 67.2 and 12 um with halos need

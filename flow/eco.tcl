@@ -6,7 +6,8 @@
 #
 # Cells that the repair does not touch are locked while the new and resized cells are legalized,
 # so only those move. Buffer removal and pin swaps are left out, so every changed net has a new or
-# resized cell on it, and exactly those nets lose their wires before the detailed route.
+# resized cell on it, and exactly those nets lose their wires before the detailed route. The
+# supply grid is built again first, with smaller via stacks (flow/eco_pdn.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -25,15 +26,22 @@ proc ::eco_report {label} {
 }
 eco_report "before"
 
+# SUPPLY VIA STACKS
+# The grid is ripped up and built again with the via stacks of flow/eco_pdn.tcl, whose landing
+# pads meet the deck's maximum width on M6 and M7.
+source $::env(PROJECT_ROOT)/flow/eco_pdn.tcl
+pdngen -ripup
+source $::env(PROJECT_ROOT)/flow/eco_pdn.tcl
+pdngen
+
+# REPAIR
+# Electrical limits first, then setup and hold with small margins: the layout is timed again from
+# a fresh extraction after the route. The cells are listed once the fill is gone.
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-# REPAIR
-# Electrical limits first, then setup and hold with small margins: the layout is timed again from
-# a fresh extraction after the route.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(HONDO_ECO_SLEW_MARGIN) -cap_margin $::env(HONDO_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(HONDO_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
