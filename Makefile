@@ -16,7 +16,9 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 # no scan twin, so flops must map to DFFHQN.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one at a time: under 'make -j2 ci' its do- targets would otherwise start
+# together, and a step would read a database that the one before has not written yet.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
