@@ -42,5 +42,14 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - -8.1 ps (-31.3 ps at global route)
      - -40.5 ps FF (-35.3 ps at global route)
      - 0
-     - 0 router markers, KLayout DRC not run
+     - 0 router markers; sign-off DRC: 174 M6.W.2 and 18 V7.M7.EN.1 markers in 50 of 247 windows
      - 58.3%
+   * - 3
+     - r03_route.rst
+     - global route; detailed route started again after the kernel ended the first
+     - -12.8 ps at global route
+     - -12.8 ps at global route
+     - -10.7 ps at global route
+     - 0
+     - not reached
+     - 58.1%

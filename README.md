@@ -12,62 +12,72 @@ two cycles. The block is one flat level in ASAP7, about 48,000 cells and
 twelve `fakeregfile_128x64` SRAMs, built for 870 MHz with a 900 MHz timing
 ECO to follow.
 
-![layout after the clock tree, run 2](runs/r02_route.png)
+![run 3 after the global route](runs/r03_route.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit dc1afe4
 (`WB_DEPTH` 6, outline 183.6 x 122.6 um). The bench, coverage, mutants and
-the stall-loop proofs pass. The layout has been taken through the clock
-tree, a global route with no overflow and a detailed route with no
-violations, and the flow's final report read it with extracted parasitics.
-A sign-off run of the timing and layout groups on that layout gave
-SIGNOFF FAIL on slack, clocks and electrical; each miss stands in
-signoff/pending with its figure. Function and logic groups, power, IR, DRC
-and LVS have not run on it.
+the stall-loop proofs pass. Run 2 reached a GDS; sign-off has now read all
+of its groups except the function group (which CI runs) and gave SIGNOFF
+FAIL on slack, clocks, electrical and DRC. Run 3 carries the fixes for
+those misses and reached a global route with no overflow; its detailed
+route was ended by the kernel for memory and is running again. The
+scripted ECO on the routed database (`make eco`) is written but has not
+finished on a layout. Every known miss stands in signoff/pending.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | -8.1 ps routed and extracted (`eng5_data[72]`, one endpoint); -31.3 ps at global route | run 2 |
-| hold at SS / FF | slack >= 0 | -16.1 / -40.5 ps routed (shift paths through L2 stage A) | run 2 |
-| detailed route | no violations | 0 after five passes | run 2 |
-| global route overflow | none | 0 on every layer | run 2 |
-| port registers within the window | 5% of the period, built to 55 ps | 80.4 ps (SS), 63.8 ps (FF) on the routed layout: missed, L2 stage A gated nets have no leaf buffer | run 2 |
+| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | run 2 routed: -2.3 ps (sign-off, `eng5_data[72]`); run 3 at global route: -12.8 ps (throttle margin, one endpoint) | runs 2, 3 |
+| hold at SS / FF | slack >= 0 | run 2 routed: -16.1 / -40.5 ps; run 3 at global route: -10.7 ps | runs 2, 3 |
+| port registers within the window | 5% of the period, built to 55 ps | run 2 routed: +80.4 ps (SS); run 3 at global route: +51.2 ps (SS), +39.5 ps (FF) | runs 2, 3 |
+| slew | 320 ps at SS | run 2 routed: 104 pins over, worst 517 ps | run 2 |
+| detailed route | no violations | run 2: 0 after five passes | run 2 |
+| global route overflow | none | 0 on every layer | runs 2, 3 |
+| DRC | none | run 2: 174 `M6.W.2` and 18 `V7.M7.EN.1` markers in 50 of 247 windows, at the supply via stacks | run 2 |
+| LVS, equivalence, RTL match, gate simulation | pass | pass on run 2's layout | run 2 |
+| structure, crossings | pass | pass on run 2's netlist with the configuration of this commit | run 2 |
+| IR drop | 3% | 1.12% (7.8 mV) | run 2 |
+| power | reported | 72.1 mW, 53.2 mW of it in the SRAMs | run 2 |
 | throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | bench |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | bench |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | cells | about 50,000 | 48,369 at `WB_DEPTH` 6 after synthesis | run 2 |
 | outline | 3:2 at 52% | 183.6 x 122.6 um die, 51.9% | run 2 |
-| SLVT share | 28% of cells | 13.5% after synthesis; not measured on a final netlist | run 2 |
-| IR drop, DRC, LVS, power, equivalence | limits file | not run | |
+| SLVT share | 28% of cells | 7.1% on run 2's final netlist | run 2 |
 | 900 MHz ECO | three rounds, 5% of instances | not started | |
 
 Function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-at commit 91d5902; layout figures from runs/r02_route.rst (flow of commit
-3fd8431 on the RTL of dc1afe4).
+(CI from a fresh clone of 8498574 with an empty HOME: passed in 18 min
+beside a detailed route). Run 2's layout is the flow of commit 3fd8431 on
+the RTL of dc1afe4, read by sign-off with the configuration of commit
+7b62f25 (runs/r02_route.rst, runs/r03_route.rst); run 3's figures come
+from the flow of commit 7b62f25 (runs/r03_route.rst).
 
 Closed: the bench (ten runs), coverage and mutants; the stall loop is
 proved free of overflow at `WB_DEPTH` 2 and 6 and in order on two engine
 columns; the register bridge is proved against resets of either side; the
 CI flow reaches global placement with its floorplan, scan and constraint
-checks, and each check fails on its bad input in tests/cases.
+checks, and each check fails on its bad input in tests/cases. On run 2's
+layout: LVS, equivalence, RTL match, gate-level simulation, power, IR,
+structure and crossings.
 
 Open:
 
-- Detailed route, fill, GDS and the full `signoff run` in both modes, with
-  every miss listed in signoff/pending.
-- The port-register window and the hold misses, both caused by the late
-  clock of the L2 stage A flops (gated nets of 64 flops with no leaf buffer
-  over the SRAM band), and the 8.1 ps setup miss on one engine output bit.
-  The tree fix is untested; a scripted repair on the routed database follows
-  it.
-- The project's back-end scripts (`scripts/check_final.tcl` for SLVT share,
-  port-register window at 1.149 and 1.111 ns and utilization, and the scan
-  shift simulation `tests/scan_shift_tb.sv`) are written but have not run
-  on a final layout.
-- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and the
-  900 MHz ECO.
+- Run 3's detailed route, `make eco` on it, and a full `make signoff`
+  from a clean checkout in both modes. The ECO stage has run its repair on
+  run 2's layout (649 cells added, 11 resized) but was stopped in its
+  detailed route.
+- Timing: the setup miss on the throttle margin path and the hold misses,
+  which the ECO stage is to repair; the port-register window, within it at
+  global route in run 3 but not yet read routed.
+- DRC at the supply via stacks: fixed in `flow/eco_pdn.tcl`, which the ECO
+  stage builds, and to go into `flow/pdn.tcl` in the next full run; not yet
+  checked on a routed GDS.
+- `make check-final-bad` (the own checks on broken copies of the final
+  layout) has not run. `make views` has run on run 2's layout only.
+- `runs/signoff.csv` for sign-off's record check, and the 900 MHz ECO.
 
 ## Tools
 
@@ -93,6 +103,9 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `gplace`, `place` | flow stages, each rebuilt only when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `finish`, `gds` | later stages; `grt` writes build/flow/grt_timing.txt before the detailed route |
+| `make eco` | one scripted round of repair on the routed database (`flow/eco.tcl`), with the supply via stacks built again, then the final report and GDS of the variant `eco` |
+| `make views` | LEF abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF of the ECO's layout under build/views |
+| `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
 | `make report-placed` | worst paths after global placement |
 | `make formal` | stall-loop proofs at `WB_DEPTH` 2 and 6 |
