@@ -138,6 +138,14 @@ terminated by signal 9``, 22.8 GB peak), while a trial of the ECO stage on run 2
 detailed route started again at 15:57 on its own. Two detailed routes, or one beside an ECO, do
 not fit in this machine's memory.
 
+The second detailed route repeated the first's counts exactly, as a fixed thread count should::
+
+    [INFO DRT-0199]   Number of violations = 25672.
+    [INFO DRT-0199]   Number of violations = 4415.
+    [INFO DRT-0199]   Number of violations = 3278.
+
+Its fourth pass was running at 17:42, about 105 minutes in.
+
 ECO trial on run 2's layout
 ---------------------------
 
