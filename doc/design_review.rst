@@ -193,7 +193,7 @@ the named test or run has passed.
      - minor
      - The 870 MHz tree is built to 55 ps of the mean.
      - Own skew script on the 870 MHz layout, judged at both periods.
-     - Script written (``scripts/check_final.tcl``), not yet run on a final layout. After the tree of run 2 the port registers lay within 31.0 ps (SS) and 26.3 ps (FF) of the mean, on placement wires.
+     - Run on the routed layouts. Run 2 failed at +80.4 ps (WC), on L2 stage A behind a long gate leaf. Run 3, with gate leaves of at most 20 um, passed at +51.7 ps (WC) and +41.0 ps (FF), inside 55 ps and 5% of both periods (runs/r03_route.rst).
    * - R2-1
      - A ``SCREEN`` write waits behind a stopped engine and ``rst_reg_n``
        pulses. The ``clk_reg`` address and data registers follow the pins

@@ -144,7 +144,64 @@ The second detailed route repeated the first's counts exactly, as a fixed thread
     [INFO DRT-0199]   Number of violations = 4415.
     [INFO DRT-0199]   Number of violations = 3278.
 
-Its fourth pass was running at 17:42, about 105 minutes in.
+    [INFO DRT-0199]   Number of violations = 145.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+It converged to no violations after about 125 minutes on eight threads.
+
+Final report
+------------
+
+The flow's final report, with the extracted parasitics read for each corner, gave::
+
+    tns max -19.45
+    worst slack max -19.45
+    worst slack min -12.29
+    throttle.engine[1].margin[15]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1404.25 1423.69  -19.45 (VIOLATED)
+    input_stage.slot_store[1].field_group[1].stored[11]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  367.63  366.60   -1.03 (VIOLATED)
+    l2_pipe.data_group[3].stage_b_data[33]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  221.09  208.80  -12.29 (VIOLATED)
+
+and the project's check on the routed layout passed at both corners::
+
+    slvt 4318 of 59209 cells, 7.3%
+    utilization 58.1% of the core
+    clk_core WC: insertion 311.3 ps over 11503 registers, 3986 port registers, worst +51.7 ps (l2_pipe.stage_a_valid$_DFF_P_)
+    clk_core BC: insertion 182.8 ps over 11503 registers, 3986 port registers, worst +41.0 ps (l2_pipe.stage_a_valid$_DFF_P_)
+    check_final: pass at WC
+    check_final: pass at BC
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, extracted)
+     - run 2
+     - run 3
+   * - setup WNS at SS
+     - -8.1 ps (``eng5_data[72]``)
+     - -19.5 ps (throttle margin, the known path)
+   * - hold WNS, SS / FF
+     - -16.1 / -40.5 ps
+     - -1.0 / -12.3 ps
+   * - worst port register, WC / BC
+     - +80.4 / +63.8 ps
+     - +51.7 / +41.0 ps
+   * - clk_core insertion delay, WC / BC
+     - 313.9 / 185.4 ps
+     - 311.3 / 182.8 ps
+   * - SLVT share
+     - 7.1%
+     - 7.3%
+   * - utilization
+     - 58.3%
+     - 58.1%
+   * - router violations
+     - 0
+     - 0
+
+The port-register window is now met on the routed layout, within the tree's 55 ps and 5% of both
+periods. Setup is 6.7 ps worse than at global route on the throttle margin path, which the tree
+change did not touch and the ECO stage is to repair. The hold misses are on scan shift paths.
 
 ECO trial on run 2's layout
 ---------------------------

@@ -46,10 +46,10 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 58.3%
    * - 3
      - r03_route.rst
-     - global route; detailed route started again after the kernel ended the first
-     - -12.8 ps at global route
-     - -12.8 ps at global route
-     - -10.7 ps at global route
+     - GDS (detailed route started again after the kernel ended the first)
+     - -19.5 ps (-12.8 ps at global route)
+     - -19.5 ps (-12.8 ps at global route)
+     - -12.3 ps FF (-10.7 ps at global route)
      - 0
-     - not reached
+     - 0 router markers
      - 58.1%

@@ -21,18 +21,19 @@ The design is **not signed off**. The RTL is frozen at commit dc1afe4
 the stall-loop proofs pass. Run 2 reached a GDS; sign-off has now read all
 of its groups except the function group (which CI runs) and gave SIGNOFF
 FAIL on slack, clocks, electrical and DRC. Run 3 carries the fixes for
-those misses and reached a global route with no overflow; its detailed
-route was ended by the kernel for memory and is running again. The
-scripted ECO on the routed database (`make eco`) is written but has not
-finished on a layout. Every known miss stands in signoff/pending.
+those misses and reached a GDS with no router violations: the port
+registers now lie within the window (+51.7 ps at SS), and setup (-19.5 ps,
+one path) and hold (-12.3 ps at FF) still miss. The scripted ECO on the
+routed database (`make eco`) is written but has not finished on a layout.
+Every known miss stands in signoff/pending.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | run 2 routed: -2.3 ps (sign-off, `eng5_data[72]`); run 3 at global route: -12.8 ps (throttle margin, one endpoint) | runs 2, 3 |
-| hold at SS / FF | slack >= 0 | run 2 routed: -16.1 / -40.5 ps; run 3 at global route: -10.7 ps | runs 2, 3 |
-| port registers within the window | 5% of the period, built to 55 ps | run 2 routed: +80.4 ps (SS); run 3 at global route: +51.2 ps (SS), +39.5 ps (FF) | runs 2, 3 |
+| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | run 3 routed: -19.5 ps (throttle margin, one endpoint; -12.8 ps at global route); run 2: -2.3 ps (sign-off) | runs 2, 3 |
+| hold at SS / FF | slack >= 0 | run 3 routed: -1.0 / -12.3 ps (scan shift paths); run 2: -16.1 / -40.5 ps | runs 2, 3 |
+| port registers within the window | 5% of the period, built to 55 ps | run 3 routed: +51.7 ps (SS), +41.0 ps (FF), met; run 2: +80.4 ps | runs 2, 3 |
 | slew | 320 ps at SS | run 2 routed: 104 pins over, worst 517 ps | run 2 |
-| detailed route | no violations | run 2: 0 after five passes | run 2 |
+| detailed route | no violations | 0 in runs 2 and 3 | runs 2, 3 |
 | global route overflow | none | 0 on every layer | runs 2, 3 |
 | DRC | none | run 2: 174 `M6.W.2` and 18 `V7.M7.EN.1` markers in 50 of 247 windows, at the supply via stacks | run 2 |
 | LVS, equivalence, RTL match, gate simulation | pass | pass on run 2's layout | run 2 |
@@ -45,7 +46,7 @@ finished on a layout. Every known miss stands in signoff/pending.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | cells | about 50,000 | 48,369 at `WB_DEPTH` 6 after synthesis | run 2 |
 | outline | 3:2 at 52% | 183.6 x 122.6 um die, 51.9% | run 2 |
-| SLVT share | 28% of cells | 7.1% on run 2's final netlist | run 2 |
+| SLVT share | 28% of cells | 7.3% on run 3's final netlist | run 3 |
 | 900 MHz ECO | three rounds, 5% of instances | not started | |
 
 Function figures come from `signoff run --only lock,design,bench,coverage,mutants`
@@ -53,7 +54,8 @@ Function figures come from `signoff run --only lock,design,bench,coverage,mutant
 beside a detailed route). Run 2's layout is the flow of commit 3fd8431 on
 the RTL of dc1afe4, read by sign-off with the configuration of commit
 7b62f25 (runs/r02_route.rst, runs/r03_route.rst); run 3's figures come
-from the flow of commit 7b62f25 (runs/r03_route.rst).
+from the flow of commit 7b62f25 through the flow's final report and
+`scripts/check_final.tcl` (runs/r03_route.rst).
 
 Closed: the bench (ten runs), coverage and mutants; the stall loop is
 proved free of overflow at `WB_DEPTH` 2 and 6 and in order on two engine
@@ -69,9 +71,9 @@ Open:
   from a clean checkout in both modes. The ECO stage has run its repair on
   run 2's layout (649 cells added, 11 resized) but was stopped in its
   detailed route.
-- Timing: the setup miss on the throttle margin path and the hold misses,
-  which the ECO stage is to repair; the port-register window, within it at
-  global route in run 3 but not yet read routed.
+- Timing: the setup miss on the throttle margin path and the hold misses
+  on scan shift paths, which the ECO stage is to repair. Sign-off has not
+  yet read run 3's layout.
 - DRC at the supply via stacks: fixed in `flow/eco_pdn.tcl`, which the ECO
   stage builds, and to go into `flow/pdn.tcl` in the next full run; not yet
   checked on a routed GDS.
