@@ -241,3 +241,41 @@ window had none, and the deck reported no ``M6.W.2`` there. This run was floorpl
 finding, so its grid still has the tall pads; the ECO stage rips the grid up and builds it with
 ``flow/eco_pdn.tcl``, which on run 2's routed database gave back all 57,850 grid shapes with both
 nets connected.
+
+Sign-off on the routed layout
+-----------------------------
+
+``signoff run`` with the configuration of this commit, its [files] pointed at run 3's base
+variant (before any ECO), and ``--only timing,placement,macros,grid,routing,drc,lvs,structure,
+crossings,equiv``::
+
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 46 s
+    PASS  equiv        6 of 6 items passed, 65 s
+    PASS  macros       7 of 7 items passed, 65 s
+    PASS  crossings    7 of 7 items passed, 85 s
+    FAIL  electrical   7 of 14 items passed, 154 s
+    PASS  parasitics   3 of 3 items passed, 154 s
+    OPEN  slack        29 of 36 items passed, 156 s
+    PASS  corners      11 of 11 items passed, 156 s
+    PASS  lvs          7 of 7 items passed, 158 s
+    PASS  routing      6 of 6 items passed, 404 s
+    OPEN  drc          3 of 5 items passed, 521 s
+
+- The scan port buffers closed the port-buffer miss (``nothing fails under the pending row``; the
+  row is removed).
+- Slew: 101 pins over 320 ps at SS, worst 416 ps, on L2 stage B D pins (run 2: 104, worst 517).
+  The 20% margin at placement did not hold for the 170 um L2 stage A to B wires.
+- Slack: setup -19.4 ps on one endpoint; hold -12.3 ps at FF on five scan shift endpoints, and
+  -2.8 ps at SS from ``scan_in[10]``.
+- DRC: the same 174 ``M6.W.2`` and 18 ``V7.M7.EN.1`` markers as run 2, since this run's grid was
+  built before the finding.
+
+The clocks, sdc, constrained and exceptions groups had not reported when this record was written.
+
+Own checks on the same layout: ``check_final`` passed at both corners (above); the scan shift
+simulation passed (``SCAN PASS: 16 chains, longest 767 flops, 14007 bits checked``). Of the bad
+inputs of ``make check-final-bad``, ``slvt_heavy`` and ``port_skew`` failed their checks as they
+must, and ``cell_bloat`` did not: 3,000 ``BUFx24`` took utilization only to 64.3%, under the 70%
+limit. That case is a listed miss in signoff/pending; the chain-cut case did not run after it.

@@ -32,12 +32,14 @@ Every known miss stands in signoff/pending.
 | `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | run 3 routed: -19.5 ps (throttle margin, one endpoint; -12.8 ps at global route); run 2: -2.3 ps (sign-off) | runs 2, 3 |
 | hold at SS / FF | slack >= 0 | run 3 routed: -1.0 / -12.3 ps (scan shift paths); run 2: -16.1 / -40.5 ps | runs 2, 3 |
 | port registers within the window | 5% of the period, built to 55 ps | run 3 routed: +51.7 ps (SS), +41.0 ps (FF), met; run 2: +80.4 ps | runs 2, 3 |
-| slew | 320 ps at SS | run 2 routed: 104 pins over, worst 517 ps | run 2 |
+| slew | 320 ps at SS | run 3 routed: 101 pins over, worst 416 ps (L2 stage B D pins); run 2: 104, worst 517 ps | runs 2, 3 |
 | detailed route | no violations | 0 in runs 2 and 3 | runs 2, 3 |
 | global route overflow | none | 0 on every layer | runs 2, 3 |
-| DRC | none | run 2: 174 `M6.W.2` and 18 `V7.M7.EN.1` markers in 50 of 247 windows, at the supply via stacks | run 2 |
-| LVS, equivalence, RTL match, gate simulation | pass | pass on run 2's layout | run 2 |
-| structure, crossings | pass | pass on run 2's netlist with the configuration of this commit | run 2 |
+| DRC | none | runs 2 and 3: 174 `M6.W.2` and 18 `V7.M7.EN.1` markers in 50 of 247 windows, at the supply via stacks | runs 2, 3 |
+| LVS, equivalence, structure, crossings, routing, placement, grid, macros | pass | pass on run 3's layout | run 3 |
+| RTL match, gate simulation | pass | pass on run 2's layout; not run on run 3 | run 2 |
+| port buffers | a buffer at each port | met on run 3 (scan ports buffered after stitching) | run 3 |
+| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits, on run 3's netlist | run 3 |
 | IR drop | 3% | 1.12% (7.8 mV) | run 2 |
 | power | reported | 72.1 mW, 53.2 mW of it in the SRAMs | run 2 |
 | throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | bench |
@@ -54,8 +56,9 @@ Function figures come from `signoff run --only lock,design,bench,coverage,mutant
 beside a detailed route). Run 2's layout is the flow of commit 3fd8431 on
 the RTL of dc1afe4, read by sign-off with the configuration of commit
 7b62f25 (runs/r02_route.rst, runs/r03_route.rst); run 3's figures come
-from the flow of commit 7b62f25 through the flow's final report and
-`scripts/check_final.tcl` (runs/r03_route.rst).
+from the flow of commit 7b62f25 through the flow's final report,
+`scripts/check_final.tcl`, the scan shift simulation and a sign-off run
+of ten groups with the configuration of commit e5d9543 (runs/r03_route.rst).
 
 Closed: the bench (ten runs), coverage and mutants; the stall loop is
 proved free of overflow at `WB_DEPTH` 2 and 6 and in order on two engine
@@ -77,8 +80,12 @@ Open:
 - DRC at the supply via stacks: fixed in `flow/eco_pdn.tcl`, which the ECO
   stage builds, and to go into `flow/pdn.tcl` in the next full run; not yet
   checked on a routed GDS.
-- `make check-final-bad` (the own checks on broken copies of the final
-  layout) has not run. `make views` has run on run 2's layout only.
+- `make check-final-bad`: on run 3's layout the `cell_bloat` case did not
+  fail the utilization check (64.3% under 70%), a listed miss; the SLVT and
+  skew cases failed as they must. `make views` has run on run 2's layout
+  only.
+- Sign-off's clocks, sdc, constrained, exceptions, power, IR, gatesim and
+  rtl groups have not yet reported on run 3's layout.
 - `runs/signoff.csv` for sign-off's record check, and the 900 MHz ECO.
 
 ## Tools
