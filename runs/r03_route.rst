@@ -272,7 +272,17 @@ crossings,equiv``::
 - DRC: the same 174 ``M6.W.2`` and 18 ``V7.M7.EN.1`` markers as run 2, since this run's grid was
   built before the finding.
 
-The clocks, sdc, constrained and exceptions groups had not reported when this record was written.
+The other four groups reported later::
+
+    PASS  exceptions   3 of 3 items passed, 895 s
+    FAIL  clocks       14 of 17 items passed, 895 s
+    PASS  constrained  19 of 19 items passed, 895 s
+    PASS  sdc          23 of 23 items passed, 898 s
+    SIGNOFF FAIL hondo_pd (not signed off): 13 passed; failed: clocks, electrical; open: drc, slack
+
+The port-register window passed in sign-off too (its pending row is removed). The clocks group
+failed on one clock pin: ``l2_pipe.stage_a_valid$_DFF_P_/CLK`` at 64.4 ps of slew at TT against
+60, the same flop that is the latest port register.
 
 Own checks on the same layout: ``check_final`` passed at both corners (above); the scan shift
 simulation passed (``SCAN PASS: 16 chains, longest 767 flops, 14007 bits checked``). Of the bad

@@ -31,7 +31,8 @@ Every known miss stands in signoff/pending.
 |---|---|---|---|
 | `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | run 3 routed: -19.5 ps (throttle margin, one endpoint; -12.8 ps at global route); run 2: -2.3 ps (sign-off) | runs 2, 3 |
 | hold at SS / FF | slack >= 0 | run 3 routed: -1.0 / -12.3 ps (scan shift paths); run 2: -16.1 / -40.5 ps | runs 2, 3 |
-| port registers within the window | 5% of the period, built to 55 ps | run 3 routed: +51.7 ps (SS), +41.0 ps (FF), met; run 2: +80.4 ps | runs 2, 3 |
+| port registers within the window | 5% of the period, built to 55 ps | run 3 routed: +51.7 ps (SS), +41.0 ps (FF), met (sign-off agrees); run 2: +80.4 ps | runs 2, 3 |
+| clock-pin slew at TT | 60 ps | run 3 routed: 64.4 ps on one pin (`l2_pipe.stage_a_valid`), 1 of 11,561 | run 3 |
 | slew | 320 ps at SS | run 3 routed: 101 pins over, worst 416 ps (L2 stage B D pins); run 2: 104, worst 517 ps | runs 2, 3 |
 | detailed route | no violations | 0 in runs 2 and 3 | runs 2, 3 |
 | global route overflow | none | 0 on every layer | runs 2, 3 |
@@ -84,8 +85,10 @@ Open:
   fail the utilization check (64.3% under 70%), a listed miss; the SLVT and
   skew cases failed as they must. `make views` has run on run 2's layout
   only.
-- Sign-off's clocks, sdc, constrained, exceptions, power, IR, gatesim and
-  rtl groups have not yet reported on run 3's layout.
+- Sign-off's power, IR, gatesim and rtl groups and the function group
+  have not run on run 3's layout; its verdict on the fourteen groups that
+  ran was SIGNOFF FAIL (clocks: one clock pin's slew; electrical: slew),
+  with slack and DRC open.
 - `runs/signoff.csv` for sign-off's record check, and the 900 MHz ECO.
 
 ## Tools
