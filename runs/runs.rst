@@ -51,5 +51,5 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - -19.5 ps (-12.8 ps at global route)
      - -12.3 ps FF (-10.7 ps at global route)
      - 0
-     - 0 router markers
+     - 0 router markers; sign-off DRC: the same via-stack markers as run 2
      - 58.1%
