@@ -38,7 +38,7 @@ Every known miss stands in signoff/pending.
 | global route overflow | none | 0 on every layer | runs 2, 3 |
 | DRC | none | runs 2 and 3: 174 `M6.W.2` and 18 `V7.M7.EN.1` markers in 50 of 247 windows, at the supply via stacks | runs 2, 3 |
 | LVS, equivalence, structure, crossings, routing, placement, grid, macros | pass | pass on run 3's layout | run 3 |
-| RTL match, gate simulation | pass | pass on run 2's layout; not run on run 3 | run 2 |
+| RTL match, gate simulation, power, IR | pass | pass on run 3's layout (sign-off power 72.1 mW) | run 3 |
 | port buffers | a buffer at each port | met on run 3 (scan ports buffered after stitching) | run 3 |
 | scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits, on run 3's netlist | run 3 |
 | IR drop | 3% | 1.12% (7.8 mV) | run 2 |
@@ -85,8 +85,8 @@ Open:
   fail the utilization check (64.3% under 70%), a listed miss; the SLVT and
   skew cases failed as they must. `make views` has run on run 2's layout
   only.
-- Sign-off's power, IR, gatesim and rtl groups and the function group
-  have not run on run 3's layout; its verdict on the fourteen groups that
+- On run 3's layout sign-off's power, IR, gatesim and rtl groups pass;
+  the function group ran in CI only. The verdict on the fourteen groups that
   ran was SIGNOFF FAIL (clocks: one clock pin's slew; electrical: slew),
   with slack and DRC open.
 - `runs/signoff.csv` for sign-off's record check, and the 900 MHz ECO.
