@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco views signoff \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift picture
 
@@ -156,7 +156,7 @@ $(STAMPS)/gds.$(GDS_HASH): $(STAMPS)/finish.$(FINISH_HASH)
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
-ECO_HASH := $(call hash,flow/eco.tcl flow/eco_pdn.tcl,$(GDS_HASH) $(shell sed -n '/^\# ECO/,$$p' flow/config.mk | sha256sum | cut -c1-16))
+ECO_HASH := $(call hash,flow/eco.tcl flow/eco_pdn.tcl,$(GDS_HASH) $(shell sed -n '/^\# ECO$$/,/^\# ECO ROUNDS$$/p' flow/config.mk | sed '/^$$/d;$$d' | sha256sum | cut -c1-16))
 $(call stamp_valid,eco,$(ECO_RESULTS)/6_final.gds)
 
 eco: $(STAMPS)/eco.$(ECO_HASH)
@@ -173,6 +173,74 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/gds.$(GDS_HASH)
 	grep -q '^ECO complete' $(ECO_LOGS)/6_0_eco.log
 	grep -E '^ECO|^tns|^worst|violation count' $(ECO_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco.txt
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# ECO ROUND 2
+# A further round (flow/eco_round.tcl) on the first round's routed database, in the variant
+# 'eco2': it splits the nets whose extracted slew is over the limit, repairs, and routes the block
+# again. Sign-off and the final checks read this variant. 'make eco2-trial' runs the same changes
+# on the same input in the variant 'eco2trial' and stops before the route.
+ECO2_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco2
+ECO2_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco2
+ORFS_ECO2 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(ORFS))
+ECO2_HASH := $(call hash,flow/eco_round.tcl,$(ECO_HASH) $(shell sed -n '/^\# ECO ROUNDS$$/,$$p' flow/config.mk | sha256sum | cut -c1-16))
+$(call stamp_valid,eco2,$(ECO2_RESULTS)/6_final.gds)
+
+# $(1): the variant's results; $(2): the results of the round before
+eco_copy = mkdir -p $(1) && cp $(2)/6_1_fill.odb $(1)/5_eco_in.odb && cp $(2)/6_1_fill.sdc $(1)/5_eco_in.sdc \
+  && cp $(2)/6_final.spef $(1)/5_eco_in.spef && cp $(2)/6_1_fill.sdc $(1)/6_1_fill.sdc \
+  && cp $(2)/5_route.sdc $(1)/5_route.sdc
+
+eco2: $(STAMPS)/eco2.$(ECO2_HASH)
+$(STAMPS)/eco2.$(ECO2_HASH): $(STAMPS)/eco.$(ECO_HASH)
+	rm -f $(STAMPS)/eco2.*
+	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS)
+	mkdir -p $(ECO2_LOGS)
+	$(call eco_copy,$(ECO2_RESULTS),$(ECO_RESULTS))
+	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO complete' $(ECO2_LOGS)/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(ECO2_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco2.txt
+	$(ORFS_ECO2) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+ECO2_TRIAL := $(FLOW_WORK)/results/asap7/hondo_pd/eco2trial
+eco2-trial: $(STAMPS)/eco.$(ECO_HASH)
+	rm -rf $(ECO2_TRIAL) $(FLOW_WORK)/logs/asap7/hondo_pd/eco2trial
+	mkdir -p $(FLOW_WORK)/logs/asap7/hondo_pd/eco2trial
+	$(call eco_copy,$(ECO2_TRIAL),$(ECO_RESULTS))
+	HONDO_ECO_DRY_RUN=1 $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2trial,$(ORFS)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO dry run ends' $(FLOW_WORK)/logs/asap7/hondo_pd/eco2trial/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(FLOW_WORK)/logs/asap7/hondo_pd/eco2trial/6_0_eco.log
+
+# 900 MHZ ROUND 1
+# The first timing ECO round towards 900 MHz, on the 870 MHz revision's final database (round 2),
+# in the variant 'eco900': the same round script, loading the functional constraints resolved at
+# 1,111 ps (flow/eco_sdc.tcl) instead of the 870 MHz SDC. 'make signoff-900' judges it with
+# signoff/hondo_pd_900.toml.
+ECO900_PERIOD := 1111
+ECO900_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco900
+ECO900_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco900
+ORFS_ECO900 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco900,$(ORFS))
+ECO900_HASH := $(call hash,flow/eco_round.tcl flow/eco_sdc.tcl constraints/hondo_pd_func.sdc \
+  constraints/hondo_pd_common.sdc,$(ECO2_HASH) $(ECO900_PERIOD))
+$(call stamp_valid,eco900,$(ECO900_RESULTS)/6_final.gds)
+
+eco900: $(STAMPS)/eco900.$(ECO900_HASH)
+$(STAMPS)/eco900.$(ECO900_HASH): $(STAMPS)/eco2.$(ECO2_HASH)
+	rm -f $(STAMPS)/eco900.*
+	rm -rf $(ECO900_RESULTS) $(ECO900_LOGS)
+	mkdir -p $(ECO900_LOGS)
+	$(call eco_copy,$(ECO900_RESULTS),$(ECO2_RESULTS))
+	HONDO_ODB=$(ECO900_RESULTS)/5_eco_in.odb HONDO_SPEF=$(ECO900_RESULTS)/5_eco_in.spef \
+	  HONDO_CORE_PERIOD=$(ECO900_PERIOD) HONDO_SDC_OUT=$(ECO900_RESULTS)/5_eco_in.sdc \
+	  $(OPENROAD) flow/eco_sdc.tcl | tee $(ECO900_LOGS)/eco_sdc.log
+	grep -q '^eco_sdc: written' $(ECO900_LOGS)/eco_sdc.log
+	cp $(ECO900_RESULTS)/5_eco_in.sdc $(ECO900_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO900) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO complete' $(ECO900_LOGS)/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(ECO900_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco900.txt
+	$(ORFS_ECO900) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # HAND-OFF VIEWS
@@ -204,6 +272,13 @@ signoff: eco
 	$(MAKE) --no-print-directory check-final scan-shift || status=1; \
 	exit $$status
 
+# The 900 MHz revision, judged by its own configuration and the final checks on its layout.
+signoff-900: eco900
+	status=0; \
+	signoff run signoff/hondo_pd_900.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-final-900 || status=1; \
+	exit $$status
+
 # FINAL LAYOUT CHECKS
 # SLVT share, utilization, and port-register skew against the tree's 55 ps and 5% of both periods,
 # one corner a session.
@@ -214,6 +289,13 @@ CHECK_FINAL = HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(ECO_RESULTS)/6_final.spef HOND
 check-final: eco
 	HONDO_CORNER=WC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_WC.log
 	HONDO_CORNER=BC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_BC.log
+
+# The same checks on the first 900 MHz round, timed with the SDC that the round loaded.
+CHECK_FINAL_900 = HONDO_ODB=$(ECO900_RESULTS)/6_final.odb HONDO_SPEF=$(ECO900_RESULTS)/6_final.spef \
+  HONDO_SDC=$(ECO900_RESULTS)/5_eco_in.sdc HONDO_TREE_WINDOW=55 $(OPENROAD) scripts/check_final.tcl
+check-final-900: eco900
+	HONDO_CORNER=WC $(CHECK_FINAL_900) | tee $(FLOW_WORK)/check_final_900_WC.log
+	HONDO_CORNER=BC $(CHECK_FINAL_900) | tee $(FLOW_WORK)/check_final_900_BC.log
 
 # SCAN SHIFT
 # The chains are traced on the final database, and a stream is shifted through all of them in the
@@ -260,6 +342,9 @@ check-final-bad: eco $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.
 	$(call expect_fail,slvt_heavy,slvt,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/slvt_heavy.tcl $(CHECK_FINAL))
 	$(call expect_fail,port_skew,skew,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/port_skew.tcl $(CHECK_FINAL))
 	$(call expect_fail,cell_bloat_8000,utilization,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/cell_bloat_8000.tcl $(CHECK_FINAL))
+	$(call expect_fail,fixed_period,period,HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  HONDO_CORE_PERIOD=1111 HONDO_SDC_IN=tests/cases/fixed_period.sdc HONDO_SDC_OUT=$(FLOW_WORK)/bad_fixed_period.sdc \
+	  $(OPENROAD) flow/eco_sdc.tcl)
 	HONDO_MUTATE=tests/cases/scan_chain_cut.tcl HONDO_NETLIST=$(SCAN)/chain_cut.v $(SCAN_CHAINS)
 	@if ( $(call scan_sim_line,$(SCAN)/chain_cut.v,$(SCAN)/chain_cut) ) > $(SCAN)/bad_chain_cut.log 2>&1; then \
 	  echo "scan_chain_cut passed, but must fail" >&2; exit 1; fi

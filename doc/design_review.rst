@@ -149,8 +149,9 @@ the named test or run has passed.
        in the macros, with the 3 mW each) and ir 1.12% (7.8 mV) against 3%.
        The M6 via stacks over the straps broke the deck's maximum M6 width
        (M6.W.2); the ECO stage builds them again with at most four rows of
-       cuts (``flow/eco_pdn.tcl``). Not yet run on a final layout with that
-       grid.
+       cuts (``flow/eco_pdn.tcl``). On run 4's layout, with that grid,
+       sign-off drc found no marker in the 50 windows that it ran, and ir
+       read 1.28% (8.99 mV).
    * - DR-10
      - At 0.09 to 0.11 um\ :sup:`2` a cell, the 52% outline is 112 to
        115 um tall, while bands of 36, 67.2 and 12 um with halos need

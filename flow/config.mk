@@ -128,3 +128,11 @@ export HONDO_ECO_HOLD_MARGIN = 8
 # side of the macros: at run 3 one pin had 71 ps and the next 46 ps; 55 ps at the slow corner is
 # about 50 ps at the typical corner, where the limit is 60 ps.
 export HONDO_ECO_CLOCK_SLEW = 55
+
+# ECO ROUNDS
+# Settings of the rounds after the first (flow/eco_round.tcl), which also use the margins above.
+# A load pin whose extracted slew at either corner is above this (ps) is split from its net
+# behind a buffer: 40 ps inside the 320 ps limit, as the new route moves the slews (run 4's
+# route left 34 pins over, from none that its repair estimated).
+export HONDO_ECO_SPLIT_SLEW = 280
+export HONDO_ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L

@@ -7,8 +7,8 @@ of synthesis to GDS matched their inputs.
 
 .. image:: r04_eco.png
 
-The picture shows attempt 4's database after the repair and legalization, before its route
-(``6_0_eco_placed.odb`` written as DEF, cells, macros and special wires).
+The picture shows attempt 4's final database (``6_final.def`` of the variant ``eco``, cells,
+macros and wires), drawn by ``scripts/layout_png.py`` at 600 pixels.
 
 Targets
 -------
@@ -82,8 +82,9 @@ Attempts
        after the repair: pin access, a full global route and a detailed route as in the
        flow's route stage (run 3's took about 125 minutes on eight threads)
    * - 4
-     - started on 2026-12-24 at 23:15 UTC with the flow of commit 33f5133; the repair and the
-       global route ran (below), the detailed route had not finished at the time of this record
+     - started on 2026-12-24 at 23:15 UTC with the flow of commit 33f5133 and finished at
+       01:19 UTC: the repair, a full global and detailed route with no violations left, fill,
+       extraction, the flow's final report and the GDS (below)
      - the incremental global route is no longer used
 
 Attempts 2 and 3 ended at the same place::
@@ -123,8 +124,8 @@ The slow pins before the repair were the L2 stage B inputs, as in run 3::
     _59710_/B                             320.00  420.12 -100.12 (VIOLATED)
     l2_pipe.data_group[0].stage_b_data[39]$_DFF_P_/D  320.00  416.05  -96.05 (VIOLATED)
 
-Attempt 4 before its detailed route
------------------------------------
+Attempt 4
+---------
 
 The same repair as attempt 3, legalized without padding, then every signal and clock wire taken
 out and the block routed again::
@@ -135,13 +136,88 @@ out and the block routed again::
     Total          2984025        988501           33.13%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 674363 um
 
-The global route had no overflow, at 33.1% of the derated resources (run 3: 33.7%).
+The global route had no overflow, at 33.1% of the derated resources (run 3: 33.7%). The detailed
+route took 108 minutes on eight threads (peak 23.9 GB) and ended with no violations::
+
+    [INFO DRT-0195] Start 3rd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 156.
+    [INFO DRT-0195] Start 4th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 565740 um.
+
+Timed again on its own extraction, at both corners (``6_0_eco.log``)::
+
+    ECO after
+    tns max 0.00
+    worst slack max 19.23
+    worst slack min 2.93
+    max slew violation count 34
+    ECO clock sink l2_pipe.stage_a_valid$_DFF_P_/CLK after: 22.9 ps
+
+Sign-off on attempt 4
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit af24f63 with this layout under
+``build/flow/results/asap7/hondo_pd/eco``, both modes and every corner; it wrote
+``runs/signoff.csv``::
+
+    FAIL  drc          3 of 5 items passed, 622 s
+            fail pending/rule/M6.W.2: nothing fails under the pending row hondo_pd:drc:rule/M6.W.2: remove the row
+            fail pending/rule/V7.M7.EN.1: nothing fails under the pending row hondo_pd:drc:rule/V7.M7.EN.1: remove the row
+    FAIL  slack        36 of 37 items passed, 173 s
+            fail pending/*: nothing fails under the pending row hondo_pd:slack:*: remove the row
+    FAIL  clocks       16 of 17 items passed, 957 s
+            fail pending/slew/*: nothing fails under the pending row hondo_pd:clocks:slew/*: remove the row
+    OPEN  electrical   7 of 13 items passed, 168 s
+            fail slew/func/SS: 32 pins over; worst l2_pipe.data_group[0].stage_b_data[5]$_DFF_P_/D 0.4487 ns (at most 0.32), bridge.port_wdata[22]$_DFF_P_/SI 0.3855 ns (at most 0.32)
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row hondo_pd:record: remove the row
+    figures: ... period_ns=1.149 setup_slack_ns=0.018293 hold_slack_ns=0.005253 ... power_mw=71.98 ...
+    SIGNOFF FAIL hondo_pd (not signed off): 24 passed; failed: drc, slack, clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group passed (lock, placement, size, grid, structure, design, macros, crossings,
+equiv, parasitics, corners, rtl, lvs, bench, coverage, power, routing, gatesim, mutants, ir,
+constrained, exceptions, sdc, goals). So the via stacks of ``flow/eco_pdn.tcl`` cleared both DRC
+rules in the 50 windows that the deck ran on, the moved clock sink met the clock-pin slew, and
+setup (+18.3 ps, ``eng2_ready`` to ``throttle.engine[2].held[4]``) and hold (+5.3 ps at FF) were
+met. IR drop was 1.28% (8.99 mV). The four failed groups failed only on pending rows that
+nothing failed under any more; those rows are gone from ``signoff/pending``.
+
+The project's own checks in the same target passed::
+
+    slvt 4320 of 59365 cells, 7.3%
+    utilization 58.2% of the core
+    clk_core WC: insertion 308.3 ps over 11503 registers, 3986 port registers, worst +43.4 ps (l2_pipe.data_group\[7\].stage_a_data\[34\]$_DFF_P_)
+    clk_core BC: insertion 181.2 ps over 11503 registers, 3986 port registers, worst +23.5 ps (l2_pipe.data_group\[7\].stage_a_data\[34\]$_DFF_P_)
+    SCAN PASS: 16 chains, longest 767 flops, 14007 bits checked
+
+The slow pins that are left
+---------------------------
+
+The 32 pins at SS lie on seven nets. Read on the final database with its SPEF, and again with
+the repair's own estimate (``estimate_parasitics -placement`` with the kit's wire RC) in a
+separate session at SS::
+
+    net           driver           loads   box (um)   estimated   extracted
+    net9552       BUFx3 (place)        1      156.4    214 ps      449 ps   stage_b_data[5]/D
+    scan_in_15    BUFx4 (port)         1      151.5    188 ps      386 ps   port_wdata[22]/SI
+    net9199       BUFx10 (place)      57       45.1    103 ps      385 ps   _59710_/B
+
+The extracted net9552 has 5.7 kOhm and 35 fF against about 5.0 kOhm and 27 fF estimated, and
+``place9553/Y`` (144 ps) reaches the D pin at 449 ps after 146 ps of wire delay. The repair
+judges a net that it has buffered by the estimate, under which these nets met the limit, so
+they were left. Round 2 (``flow/eco_round.tcl``, ``make eco2``) splits every load pin above
+280 ps of extracted slew behind a buffer halfway between the driver and those pins. A trial of
+it on this layout (``make eco2-trial``, no route) split 30 nets and reported 103 cells added,
+among them the 30 split buffers and 34 hold buffers (``RSZ-0032``); ``repair_design`` repaired
+no net and ``repair_timing`` found no setup violation. What the other 39 cells are was not read
+in the trial.
 
 Own checks on bad inputs
 ------------------------
 
-``make -o eco check-final-bad ECO_RESULTS=<run 3's results>`` was run on run 3's final layout,
-as the ECO's is not there yet. The chain-cut case had never run: the shift simulation's recipe
+``make -o eco check-final-bad ECO_RESULTS=<run 3's results>`` was run on run 3's final layout
+before the ECO's existed. The chain-cut case had never run: the shift simulation's recipe
 spans several lines and broke inside the shell's ``if``, so it now has a one-line form. Results::
 
     FAIL slvt: 38.2% of the cells are SLVT, above 28%
@@ -153,6 +229,5 @@ spans several lines and broke inside the shell's ``if``, so it now has a one-lin
 What is open
 ------------
 
-No ECO has yet finished its route, so none of the targets above is met on a layout, and the
-sign-off rows of run 3 stand. The via stacks of ``flow/eco_pdn.tcl``, the clock sink move and the
-repair have each run, but not through to a GDS.
+Slew on the seven nets above (round 2). ``make check-final-bad`` and ``make views`` have not run
+on this layout.

@@ -55,11 +55,11 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 58.1%
    * - 4
      - r04_eco.rst
-     - ECO on run 3's layout: the repair ran; the route of the changed nets stopped twice in
-       the detailed router (``DRT-1231``); a full route after the repair started
-     - not reached (+8.4 ps in a trial of the repair at SS on run 3's parasitics)
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - 58.1% before the repair
+     - GDS and full sign-off (ECO round 1 on run 3's layout: repair, full route, fill); SIGNOFF
+       FAIL on 32 slew pins and on four stale pending rows
+     - +18.3 ps (sign-off)
+     - 0
+     - +5.3 ps FF (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC clean in 50 of 247 windows
+     - 58.2%
