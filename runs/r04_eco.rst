@@ -183,6 +183,14 @@ setup (+18.3 ps, ``eng2_ready`` to ``throttle.engine[2].held[4]``) and hold (+5.
 met. IR drop was 1.28% (8.99 mV). The four failed groups failed only on pending rows that
 nothing failed under any more; those rows are gone from ``signoff/pending``.
 
+Worst paths in sign-off's reports (``timing/func/SS/setup.rpt``, ``timing/func/FF/hold.rpt``)::
+
+    setup SS  +18.3 ps  eng2_ready -> throttle.engine[2].held[4]$_SDFF_PN0_
+    setup SS  +21.7 ps  eng2_ready -> throttle.engine[2].held[3]$_SDFF_PN0_
+    setup SS  +22.8 ps  column[1].slice.output_stage.read_select[0]$_SDFFE_PN1P_ -> eng1_data[123]
+    hold  FF   +5.3 ps  column[5].slice.lane_record[1].data_group[1].stored[41]$_DFF_P_ -> lane1.b1_x0_quotient[6]$_DFF_P_
+    hold  FF   +6.0 ps  column[0].slice.output_stage.taken_last$_SDFF_PN0_ -> lane0.b1_culled$_DFF_P_
+
 The project's own checks in the same target passed::
 
     slvt 4320 of 59365 cells, 7.3%
@@ -216,6 +224,19 @@ in the trial.
 Own checks on bad inputs
 ------------------------
 
+``make check-final-bad`` on this layout, at commit 9a9c082::
+
+    FAIL slvt: 38.2% of the cells are SLVT, above 28%                                     (slvt_heavy)
+    FAIL skew: l2_pipe.data_group\[0\].stage_a_data\[0\]$_DFF_P_ at WC is -287.3 ps from the mean, beyond the tree's 55 ps
+    FAIL utilization: 74.7% of the core, above 70%                                        (cell_bloat_8000)
+    FAIL period: clk_core has 1149.0 ps, not 1111                                         (fixed_period)
+    SCAN FAIL: 422 of 14007 bits wrong                                                    (scan_chain_cut)
+    utilization 64.4% of the core                                                         (cell_bloat)
+    cell_bloat passed, but must fail
+
+Every case failed as it must except ``cell_bloat``, the listed miss, so the target ended in an
+error as intended. Before, on run 3's layout:
+
 ``make -o eco check-final-bad ECO_RESULTS=<run 3's results>`` was run on run 3's final layout
 before the ECO's existed. The chain-cut case had never run: the shift simulation's recipe
 spans several lines and broke inside the shell's ``if``, so it now has a one-line form. Results::
@@ -229,5 +250,4 @@ spans several lines and broke inside the shell's ``if``, so it now has a one-lin
 What is open
 ------------
 
-Slew on the seven nets above (round 2). ``make check-final-bad`` and ``make views`` have not run
-on this layout.
+Slew on the seven nets above (round 2). ``make views`` has not run on this layout.

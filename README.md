@@ -59,7 +59,8 @@ signoff/pending.
 Layout figures are from run 4 (runs/r04_eco.rst): the flow of commit
 33f5133 for the ECO, judged by `make signoff` at commit af24f63, whose
 figures are in runs/signoff.csv. Function figures (bench, coverage,
-mutants) come from the same sign-off run.
+mutants) come from the same sign-off run. CI (`.ci/run` from a fresh clone
+of 9a9c082 with an empty HOME) passed in 12 min.
 
 Closed at 870 MHz on run 4: setup, hold, clock-pin slew, port-register
 window, DRC in the windows that the deck ran, LVS, equivalence, RTL match,
@@ -74,14 +75,12 @@ Open:
   about twice the estimate that the repair judged them by. Round 2
   (`make eco2`) puts a buffer halfway to the slow pins of every net with
   a pin over 280 ps; its route had not finished.
-- `make check-final-bad` has run on run 3's layout only: the SLVT, skew
-  and 8,000-buffer utilization cases fail as they must, and a cut scan
+- `make check-final-bad` on run 4's layout: the SLVT, skew, 8,000-buffer
+  utilization and `fixed_period` cases fail as they must, and a cut scan
   chain fails the shift simulation (422 of 14,007 bits wrong); the
   `cell_bloat` case (3,000 buffers) does not fail the utilization check
-  (64.3% under 70%), a listed miss kept as the target's last case, so
-  the target ends in an error. The new `fixed_period` case (an SDC that
-  ignores the round's period) fails `flow/eco_sdc.tcl` as it must, run by
-  hand on run 4's layout. `make views` has run on run 2's layout only.
+  (64.4% under 70%), a listed miss kept as the target's last case, so the
+  target ends in an error. `make views` has run on run 2's layout only.
 - The 900 MHz rounds have not run. `make eco900` is round 1 on the
   870 MHz revision's final database with the constraints resolved at
   1,111 ps; `make signoff-900` judges it with signoff/hondo_pd_900.toml.
