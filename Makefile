@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift picture
 
@@ -257,6 +257,19 @@ views: eco
 	grep -q "^views: WC written" $(VIEWS)/WC.log
 	grep -q "^views: BC written" $(VIEWS)/BC.log
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(VIEWS)/
+
+# The same views of the first 900 MHz round, with the SDC that the round loaded (1,111 ps).
+VIEWS_900 := $(BUILD)/views_900
+VIEW_900 = HONDO_ODB=$(ECO900_RESULTS)/6_final.odb HONDO_SPEF=$(ECO900_RESULTS)/6_final.spef \
+  HONDO_SDC=$(ECO900_RESULTS)/5_eco_in.sdc HONDO_VIEWS=$(VIEWS_900) $(OPENROAD) flow/views.tcl
+
+views-900: eco900
+	rm -rf $(VIEWS_900) && mkdir -p $(VIEWS_900)
+	HONDO_CORNER=WC $(VIEW_900) | tee $(VIEWS_900)/WC.log
+	HONDO_CORNER=BC $(VIEW_900) | tee $(VIEWS_900)/BC.log
+	grep -q "^views: WC written" $(VIEWS_900)/WC.log
+	grep -q "^views: BC written" $(VIEWS_900)/BC.log
+	cp $(ECO900_RESULTS)/6_final.gds $(ECO900_RESULTS)/6_final.spef $(VIEWS_900)/
 
 # A small picture of the final layout for the README.
 picture: eco

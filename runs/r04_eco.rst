@@ -217,9 +217,11 @@ judges a net that it has buffered by the estimate, under which these nets met th
 they were left. Round 2 (``flow/eco_round.tcl``, ``make eco2``) splits every load pin above
 280 ps of extracted slew behind a buffer halfway between the driver and those pins. A trial of
 it on this layout (``make eco2-trial``, no route) split 30 nets and reported 103 cells added,
-among them the 30 split buffers and 34 hold buffers (``RSZ-0032``); ``repair_design`` repaired
-no net and ``repair_timing`` found no setup violation. What the other 39 cells are was not read
-in the trial.
+while ``RSZ-0032`` reported 34 hold buffers; ``repair_design`` repaired no net and
+``repair_timing`` found no setup violation. The instance lists of round 2's input and of its
+legalized database (``6_0_eco_placed.odb``), compared by name, give the 103: 30 ``eco_split_*``
+(``BUFx4f_ASAP7_75t_L``) and 73 ``hold*`` (``HB4xp67_ASAP7_75t_R``), so the hold repair's count
+is of its insertions, not of its cells.
 
 Own checks on bad inputs
 ------------------------
