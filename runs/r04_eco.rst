@@ -220,8 +220,8 @@ it on this layout (``make eco2-trial``, no route) split 30 nets and reported 103
 while ``RSZ-0032`` reported 34 hold buffers; ``repair_design`` repaired no net and
 ``repair_timing`` found no setup violation. The instance lists of round 2's input and of its
 legalized database (``6_0_eco_placed.odb``), compared by name, give the 103: 30 ``eco_split_*``
-(``BUFx4f_ASAP7_75t_L``) and 73 ``hold*`` (``HB4xp67_ASAP7_75t_R``), so the hold repair's count
-is of its insertions, not of its cells.
+(``BUFx4f_ASAP7_75t_L``) and 73 ``hold*`` (``HB4xp67_ASAP7_75t_R``). Why the hold repair
+reports 34 for 73 cells was not read in its source.
 
 Own checks on bad inputs
 ------------------------
