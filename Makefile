@@ -215,14 +215,14 @@ eco2-trial: $(STAMPS)/eco.$(ECO_HASH)
 
 # 900 MHZ ROUND 1
 # The first timing ECO round towards 900 MHz, on the 870 MHz revision's final database (round 2),
-# in the variant 'eco900': the same round script, loading the functional constraints resolved at
-# 1,111 ps (flow/eco_sdc.tcl) instead of the 870 MHz SDC. 'make signoff-900' judges it with
-# signoff/hondo_pd_900.toml.
+# in the variant 'eco900': threshold-voltage swaps only (flow/eco_vt.tcl), with the functional
+# constraints resolved at 1,111 ps (flow/eco_sdc.tcl). The wires stay as they are, so there is no
+# route. 'make signoff-900' judges it with signoff/hondo_pd_900.toml.
 ECO900_PERIOD := 1111
 ECO900_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco900
 ECO900_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco900
 ORFS_ECO900 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco900,$(ORFS))
-ECO900_HASH := $(call hash,flow/eco_round.tcl flow/eco_sdc.tcl constraints/hondo_pd_func.sdc \
+ECO900_HASH := $(call hash,flow/eco_vt.tcl flow/eco_sdc.tcl constraints/hondo_pd_func.sdc \
   constraints/hondo_pd_common.sdc,$(ECO2_HASH) $(ECO900_PERIOD))
 $(call stamp_valid,eco900,$(ECO900_RESULTS)/6_final.gds)
 
@@ -237,7 +237,7 @@ $(STAMPS)/eco900.$(ECO900_HASH): $(STAMPS)/eco2.$(ECO2_HASH)
 	  $(OPENROAD) flow/eco_sdc.tcl | tee $(ECO900_LOGS)/eco_sdc.log
 	grep -q '^eco_sdc: written' $(ECO900_LOGS)/eco_sdc.log
 	cp $(ECO900_RESULTS)/5_eco_in.sdc $(ECO900_RESULTS)/6_1_fill.sdc
-	$(ORFS_ECO900) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO900) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
 	grep -q '^ECO complete' $(ECO900_LOGS)/6_0_eco.log
 	grep -E '^ECO|^tns|^worst|violation count' $(ECO900_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco900.txt
 	$(ORFS_ECO900) do-6_final.sdc do-6_report do-gds

@@ -1,0 +1,83 @@
+# TIMING ECO ROUND BY THRESHOLD-VOLTAGE SWAPS
+# A setup round on a routed and filled layout that changes only the threshold voltage of cells.
+# In the kit the L, R and SL flavours of a cell share its size and its pins, so a swap in place
+# leaves the placement, the fill and every wire as they were: no legalization and no new route,
+# only a new extraction, final report and GDS. The Makefile copies the round before's
+# 6_1_fill.odb and 6_final.spef into this variant as 5_eco_in.*, with the SDC of the round's
+# period.
+#
+# Hold is not repaired here, since a hold cell needs a site and a route: the round reports the
+# hold slack after the swaps, and the run's sign-off judges it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+set_propagated_clock [all_clocks]
+foreach scene {WC BC} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/5_eco_in.spef
+}
+# The extracted parasitics stay on every net; a net that the repair changes would be estimated.
+est::set_parasitics_src placement
+set block [ord::get_db_block]
+
+proc ::eco_report {label} {
+  puts "ECO $label"
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "max slew violation count [sta::max_slew_violation_count]"
+  puts "max cap violation count [sta::max_capacitance_violation_count]"
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getMaster]
+}
+
+# A swap marks the cell's nets for the global router, which has no nets loaded in a session that
+# has not routed: the swap then stops with a segmentation fault in GlobalRouter::addDirtyNet
+# (seen in a trial of this round). Starting an incremental global route loads them. It is never
+# ended, since no wire is to change.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(HONDO_ECO_SETUP_MARGIN) -sequence vt_swap \
+  -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_size_down \
+  -repair_tns 100
+
+# Every change must be a swap between flavours of one cell: the same name before the flavour
+# suffix, the same size. Anything else would need placement and routing, which this round has not.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 55 "the round added $name, which this round cannot place"
+  }
+  set old [dict get $before $name]
+  set new [$inst getMaster]
+  if {$old eq $new} {
+    continue
+  }
+  regsub {_ASAP7_75t_(L|R|SL)$} [$old getName] {} old_cell
+  regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {} new_cell
+  if {$old_cell ne $new_cell || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    utl::error FLW 56 "$name went from [$old getName] to [$new getName], not a swap of flavour"
+  }
+  puts "ECO swap $name: [$old getName] to [$new getName]"
+  incr swapped
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 57 "the round removed cells"
+}
+puts "ECO cells: $swapped swapped of [dict size $before]"
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# TIMING ON THE SAME WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+foreach scene {WC BC} {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_0_eco.spef
+}
+eco_report "after"
+puts "ECO complete"

@@ -81,9 +81,12 @@ Open:
   `cell_bloat` case (3,000 buffers) does not fail the utilization check
   (64.4% under 70%), a listed miss kept as the target's last case, so the
   target ends in an error. `make views` has run on run 2's layout only.
-- The 900 MHz rounds have not run. `make eco900` is round 1 on the
-  870 MHz revision's final database with the constraints resolved at
-  1,111 ps; `make signoff-900` judges it with signoff/hondo_pd_900.toml.
+- The 900 MHz rounds have not run on the 870 MHz revision's final
+  database. `make eco900` is round 1: threshold-voltage swaps on the
+  routed layout, timed with the constraints resolved at 1,111 ps. A trial
+  of it on run 4's layout (variant `eco900trial`, by hand) read +2.3 ps
+  setup and +5.3 ps hold before and swapped two cells to SLVT, for
+  +6.8 ps setup and +5.3 ps hold after a new extraction.
 - The limits file plans 100,000 cells where the requirements give about
   50,000; sign-off's size group passes with that figure as a note.
 
@@ -113,7 +116,7 @@ Other targets:
 | `make cts`, `grt`, `route`, `finish`, `gds` | later stages; `grt` writes build/flow/grt_timing.txt before the detailed route |
 | `make eco` | one scripted round of repair on the routed database (`flow/eco.tcl`), with the supply via stacks built again, then the final report and GDS of the variant `eco` |
 | `make eco2` | round 2 on round 1's layout (`flow/eco_round.tcl`): the slow nets split, repair, a full route, final report and GDS of the variant `eco2`; `make eco2-trial` stops it before the route |
-| `make eco900`, `signoff-900` | the first 900 MHz round on round 2's layout, with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), and its sign-off with signoff/hondo_pd_900.toml and the final checks |
+| `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on round 2's layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml and the final checks; its hand-off views under build/views_900 |
 | `make views` | LEF abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF of the ECO's layout under build/views |
 | `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
