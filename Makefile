@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift picture
 
@@ -242,6 +242,21 @@ $(STAMPS)/eco900.$(ECO900_HASH): $(STAMPS)/eco2.$(ECO2_HASH)
 	grep -E '^ECO|^tns|^worst|violation count' $(ECO900_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco900.txt
 	$(ORFS_ECO900) do-6_final.sdc do-6_report do-gds
 	touch $@
+
+# Bad input for the swap round: the same round on round 1's layout at 1,111 ps with size-ups
+# instead of swaps must stop on its check (FLW-0056), in the variant 'ecovtbad'.
+ECOVT_BAD := $(FLOW_WORK)/results/asap7/hondo_pd/ecovtbad
+eco-vt-bad: $(STAMPS)/eco.$(ECO_HASH)
+	rm -rf $(ECOVT_BAD) $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad
+	mkdir -p $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad
+	$(call eco_copy,$(ECOVT_BAD),$(ECO_RESULTS))
+	HONDO_ODB=$(ECOVT_BAD)/5_eco_in.odb HONDO_SPEF=$(ECOVT_BAD)/5_eco_in.spef HONDO_CORE_PERIOD=1111 \
+	  HONDO_SDC_OUT=$(ECOVT_BAD)/5_eco_in.sdc $(OPENROAD) flow/eco_sdc.tcl > $(FLOW_WORK)/bad_eco_vt_sdc.log
+	HONDO_ECO_MOVES=sizeup $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecovtbad,$(ORFS)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco > $(FLOW_WORK)/bad_eco_vt.log 2>&1 || true
+	@if grep -q '^ECO complete' $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad/6_0_eco.log; then \
+	  echo "eco_vt with size-ups completed, but must stop" >&2; exit 1; fi
+	grep 'FLW-0056' $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad/6_0_eco.log
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at SS and FF (one corner a session), netlist and SDC from flow/views.tcl,

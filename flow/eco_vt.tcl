@@ -39,7 +39,10 @@ foreach inst [$block getInsts] {
 # (seen in a trial of this round). Starting an incremental global route loads them. It is never
 # ended, since no wire is to change.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(HONDO_ECO_SETUP_MARGIN) -sequence vt_swap \
+# HONDO_ECO_MOVES replaces the swap only for the bad input of 'make eco-vt-bad', a size-up, which
+# the check below must stop.
+set moves [expr {[info exists ::env(HONDO_ECO_MOVES)] ? $::env(HONDO_ECO_MOVES) : "vt_swap"}]
+repair_timing -setup -setup_margin $::env(HONDO_ECO_SETUP_MARGIN) -sequence $moves \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_size_down \
   -repair_tns 100
 

@@ -87,6 +87,9 @@ Open:
   of it on run 4's layout (variant `eco900trial`, by hand) read +2.3 ps
   setup and +5.3 ps hold before and swapped two cells to SLVT, for
   +6.8 ps setup and +5.3 ps hold after a new extraction.
+  `make eco-vt-bad` runs the same round with size-ups instead of swaps,
+  and its check stops it as it must (`FLW-0056`, `place10902` from
+  `BUFx3` to `BUFx4f`).
 - The limits file plans 100,000 cells where the requirements give about
   50,000; sign-off's size group passes with that figure as a note.
 
