@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift picture
 
@@ -213,8 +213,70 @@ eco2-trial: $(STAMPS)/eco.$(ECO_HASH)
 	grep -q '^ECO dry run ends' $(FLOW_WORK)/logs/asap7/hondo_pd/eco2trial/6_0_eco.log
 	grep -E '^ECO|^tns|^worst|violation count' $(FLOW_WORK)/logs/asap7/hondo_pd/eco2trial/6_0_eco.log
 
+# The apply step of a swap round: $(1) results, $(2) logs, $(3) summary. The choice
+# (flow/eco_vt.tcl) must have ended; flow/eco_vt_apply.tcl swaps on a fresh copy of the input.
+define vt_apply
+	grep -q '^ECO swaps chosen' $(2)/6_0_eco.log
+	HONDO_ODB=$(1)/5_eco_in.odb HONDO_SWAPS=$(1)/eco_swaps.txt HONDO_ODB_OUT=$(1)/6_1_fill.odb \
+	  HONDO_SPEF_OUT=$(1)/6_0_eco.spef HONDO_SDC=$(1)/5_eco_in.sdc \
+	  $(OPENROAD) flow/eco_vt_apply.tcl | tee $(2)/6_0_apply.log
+	grep -q '^ECO complete' $(2)/6_0_apply.log
+	grep -hE '^ECO|^tns|^worst|violation count' $(2)/6_0_eco.log $(2)/6_0_apply.log | grep -v '^ECO swap ' | tee $(3)
+endef
+
+# ECO ROUND 3
+# Threshold-voltage swaps (flow/eco_vt.tcl) at 1,149 ps on round 2's layout, in the variant 'eco3':
+# round 2's new route left setup at -13.6 ps, and a swap needs no new route.
+ECO3_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco3
+ECO3_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco3
+ORFS_ECO3 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco3,$(ORFS))
+ECO3_HASH := $(call hash,flow/eco_vt.tcl flow/eco_vt_apply.tcl,$(ECO2_HASH))
+$(call stamp_valid,eco3,$(ECO3_RESULTS)/6_final.gds)
+
+eco3: $(STAMPS)/eco3.$(ECO3_HASH)
+$(STAMPS)/eco3.$(ECO3_HASH): $(STAMPS)/eco2.$(ECO2_HASH)
+	rm -f $(STAMPS)/eco3.*
+	rm -rf $(ECO3_RESULTS) $(ECO3_LOGS)
+	mkdir -p $(ECO3_LOGS)
+	$(call eco_copy,$(ECO3_RESULTS),$(ECO2_RESULTS))
+	$(ORFS_ECO3) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call vt_apply,$(ECO3_RESULTS),$(ECO3_LOGS),$(FLOW_WORK)/eco3.txt)
+	$(ORFS_ECO3) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# ECO ROUND 4
+# The slew round (flow/eco_slew.tcl) on round 3's layout, in the variant 'eco4': the pins still
+# over HONDO_ECO_SPLIT_SLEW are split behind buffers, and only the changed nets are routed again.
+ECO4_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco4
+ECO4_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco4
+ORFS_ECO4 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco4,$(ORFS))
+ECO4_TRIES := 4
+ECO4_HASH := $(call hash,flow/eco_slew.tcl,$(ECO3_HASH) $(ECO4_TRIES))
+$(call stamp_valid,eco4,$(ECO4_RESULTS)/6_final.gds)
+
+eco4: $(STAMPS)/eco4.$(ECO4_HASH)
+$(STAMPS)/eco4.$(ECO4_HASH): $(STAMPS)/eco3.$(ECO3_HASH)
+	rm -f $(STAMPS)/eco4.*
+	rm -rf $(ECO4_RESULTS) $(ECO4_LOGS)
+	mkdir -p $(ECO4_LOGS)
+	$(call eco_copy,$(ECO4_RESULTS),$(ECO3_RESULTS))
+	HONDO_ECO_ROUTE_TRIES=$(ECO4_TRIES) $(ORFS_ECO4) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO complete' $(ECO4_LOGS)/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(ECO4_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco4.txt
+	$(ORFS_ECO4) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# FINAL LAYOUT OF THE 870 MHZ REVISION
+# The last round, which sign-off, the final checks, the views, the picture and the 900 MHz round
+# read.
+FINAL_RESULTS := $(ECO3_RESULTS)
+FINAL_HASH := $(ECO3_HASH)
+FINAL_STAMP := $(STAMPS)/eco3.$(ECO3_HASH)
+final: $(FINAL_STAMP)
+
 # 900 MHZ ROUND 1
-# The first timing ECO round towards 900 MHz, on the 870 MHz revision's final database (round 2),
+# The first timing ECO round towards 900 MHz, on the 870 MHz revision's final database,
 # in the variant 'eco900': threshold-voltage swaps only (flow/eco_vt.tcl), with the functional
 # constraints resolved at 1,111 ps (flow/eco_sdc.tcl). The wires stay as they are, so there is no
 # route. 'make signoff-900' judges it with signoff/hondo_pd_900.toml.
@@ -222,56 +284,60 @@ ECO900_PERIOD := 1111
 ECO900_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco900
 ECO900_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco900
 ORFS_ECO900 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco900,$(ORFS))
-ECO900_HASH := $(call hash,flow/eco_vt.tcl flow/eco_sdc.tcl constraints/hondo_pd_func.sdc \
-  constraints/hondo_pd_common.sdc,$(ECO2_HASH) $(ECO900_PERIOD))
+ECO900_HASH := $(call hash,flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_sdc.tcl constraints/hondo_pd_func.sdc \
+  constraints/hondo_pd_common.sdc,$(FINAL_HASH) $(ECO900_PERIOD))
 $(call stamp_valid,eco900,$(ECO900_RESULTS)/6_final.gds)
 
 eco900: $(STAMPS)/eco900.$(ECO900_HASH)
-$(STAMPS)/eco900.$(ECO900_HASH): $(STAMPS)/eco2.$(ECO2_HASH)
+$(STAMPS)/eco900.$(ECO900_HASH): $(FINAL_STAMP)
 	rm -f $(STAMPS)/eco900.*
 	rm -rf $(ECO900_RESULTS) $(ECO900_LOGS)
 	mkdir -p $(ECO900_LOGS)
-	$(call eco_copy,$(ECO900_RESULTS),$(ECO2_RESULTS))
+	$(call eco_copy,$(ECO900_RESULTS),$(FINAL_RESULTS))
 	HONDO_ODB=$(ECO900_RESULTS)/5_eco_in.odb HONDO_SPEF=$(ECO900_RESULTS)/5_eco_in.spef \
 	  HONDO_CORE_PERIOD=$(ECO900_PERIOD) HONDO_SDC_OUT=$(ECO900_RESULTS)/5_eco_in.sdc \
 	  $(OPENROAD) flow/eco_sdc.tcl | tee $(ECO900_LOGS)/eco_sdc.log
 	grep -q '^eco_sdc: written' $(ECO900_LOGS)/eco_sdc.log
 	cp $(ECO900_RESULTS)/5_eco_in.sdc $(ECO900_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO900) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
-	grep -q '^ECO complete' $(ECO900_LOGS)/6_0_eco.log
-	grep -E '^ECO|^tns|^worst|violation count' $(ECO900_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco900.txt
+	$(call vt_apply,$(ECO900_RESULTS),$(ECO900_LOGS),$(FLOW_WORK)/eco900.txt)
 	$(ORFS_ECO900) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-# Bad input for the swap round: the same round on round 1's layout at 1,111 ps with size-ups
+# Bad input for the swap round: the same round on the final layout at 1,111 ps with size-ups
 # instead of swaps must stop on its check (FLW-0056), in the variant 'ecovtbad'.
 ECOVT_BAD := $(FLOW_WORK)/results/asap7/hondo_pd/ecovtbad
-eco-vt-bad: $(STAMPS)/eco.$(ECO_HASH)
+eco-vt-bad: final
 	rm -rf $(ECOVT_BAD) $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad
 	mkdir -p $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad
-	$(call eco_copy,$(ECOVT_BAD),$(ECO_RESULTS))
+	$(call eco_copy,$(ECOVT_BAD),$(FINAL_RESULTS))
 	HONDO_ODB=$(ECOVT_BAD)/5_eco_in.odb HONDO_SPEF=$(ECOVT_BAD)/5_eco_in.spef HONDO_CORE_PERIOD=1111 \
 	  HONDO_SDC_OUT=$(ECOVT_BAD)/5_eco_in.sdc $(OPENROAD) flow/eco_sdc.tcl > $(FLOW_WORK)/bad_eco_vt_sdc.log
 	HONDO_ECO_MOVES=sizeup $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecovtbad,$(ORFS)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco > $(FLOW_WORK)/bad_eco_vt.log 2>&1 || true
-	@if grep -q '^ECO complete' $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad/6_0_eco.log; then \
+	@if grep -q '^ECO swaps chosen' $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad/6_0_eco.log; then \
 	  echo "eco_vt with size-ups completed, but must stop" >&2; exit 1; fi
 	grep 'FLW-0056' $(FLOW_WORK)/logs/asap7/hondo_pd/ecovtbad/6_0_eco.log
+	@if HONDO_ODB=$(ECOVT_BAD)/5_eco_in.odb HONDO_SWAPS=tests/cases/swap_not_flavour.txt \
+	  HONDO_ODB_OUT=$(ECOVT_BAD)/6_1_fill.odb HONDO_SPEF_OUT=$(ECOVT_BAD)/6_0_eco.spef HONDO_SDC=$(ECOVT_BAD)/5_eco_in.sdc \
+	  $(OPENROAD) flow/eco_vt_apply.tcl > $(FLOW_WORK)/bad_eco_vt_apply.log 2>&1; then \
+	  echo "eco_vt_apply took a swap that is not of flavour, but must stop" >&2; exit 1; fi
+	grep '^FAIL swap' $(FLOW_WORK)/bad_eco_vt_apply.log
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at SS and FF (one corner a session), netlist and SDC from flow/views.tcl,
 # beside the final GDS and SPEF, all under build/views.
 VIEWS := $(BUILD)/views
-VIEW = HONDO_ODB=$(ECO_RESULTS)/6_final.odb HONDO_SPEF=$(ECO_RESULTS)/6_final.spef \
+VIEW = HONDO_ODB=$(FINAL_RESULTS)/6_final.odb HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef \
   HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
 
-views: eco
+views: final
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	HONDO_CORNER=WC $(VIEW) | tee $(VIEWS)/WC.log
 	HONDO_CORNER=BC $(VIEW) | tee $(VIEWS)/BC.log
 	grep -q "^views: WC written" $(VIEWS)/WC.log
 	grep -q "^views: BC written" $(VIEWS)/BC.log
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef $(VIEWS)/
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
 
 # The same views of the first 900 MHz round, with the SDC that the round loaded (1,111 ps).
 VIEWS_900 := $(BUILD)/views_900
@@ -287,14 +353,14 @@ views-900: eco900
 	cp $(ECO900_RESULTS)/6_final.gds $(ECO900_RESULTS)/6_final.spef $(VIEWS_900)/
 
 # A small picture of the final layout for the README.
-picture: eco
-	HONDO_GDS=$(ECO_RESULTS)/6_final.gds HONDO_PICTURE=$(BUILD)/hondo_pd.png \
+picture: final
+	HONDO_GDS=$(FINAL_RESULTS)/6_final.gds HONDO_PICTURE=$(BUILD)/hondo_pd.png \
 	  HONDO_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $${PYTHON_EXE:-python3} scripts/layout_picture.py
 
 # SIGN-OFF
 # The command's own checks, then the project's scripts for what it does not measure. Both run even
 # when the first fails, and either failure fails the target.
-signoff: eco
+signoff: final
 	status=0; \
 	signoff run signoff/hondo_pd.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-final scan-shift || status=1; \
@@ -310,11 +376,11 @@ signoff-900: eco900
 # FINAL LAYOUT CHECKS
 # SLVT share, utilization, and port-register skew against the tree's 55 ps and 5% of both periods,
 # one corner a session.
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-CHECK_FINAL = HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(ECO_RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc \
+FINAL_ODB := $(FINAL_RESULTS)/6_final.odb
+CHECK_FINAL = HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc \
   HONDO_TREE_WINDOW=55 $(OPENROAD) scripts/check_final.tcl
 
-check-final: eco
+check-final: final
 	HONDO_CORNER=WC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_WC.log
 	HONDO_CORNER=BC $(CHECK_FINAL) | tee $(FLOW_WORK)/check_final_BC.log
 
@@ -361,16 +427,16 @@ scan_sim_line = rm -rf $(2) && \
 	  tests/scan_shift_tb.sv $(1) $(SCAN)/cells.v $(VERIFY_ICG) $(SCAN)/icg_x4.v $(VERIFY_SRAM) > $(2).build.log 2>&1 && \
 	$(2)/Vscan_shift_tb > $(2).log 2>&1 && grep -q "^SCAN PASS" $(2).log
 
-scan-shift: eco $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
+scan-shift: final $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
 	$(SCAN_CHAINS) | tee $(SCAN)/chains.log
-	$(call scan_sim,$(ECO_RESULTS)/6_final.v,$(SCAN)/final)
+	$(call scan_sim,$(FINAL_RESULTS)/6_final.v,$(SCAN)/final)
 
 # Each bad input breaks one thing in a copy of the final layout, and its check must fail on it.
-check-final-bad: eco $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
+check-final-bad: final $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
 	$(call expect_fail,slvt_heavy,slvt,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/slvt_heavy.tcl $(CHECK_FINAL))
 	$(call expect_fail,port_skew,skew,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/port_skew.tcl $(CHECK_FINAL))
 	$(call expect_fail,cell_bloat_8000,utilization,HONDO_CORNER=WC HONDO_MUTATE=tests/cases/cell_bloat_8000.tcl $(CHECK_FINAL))
-	$(call expect_fail,fixed_period,period,HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	$(call expect_fail,fixed_period,period,HONDO_ODB=$(FINAL_ODB) HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	  HONDO_CORE_PERIOD=1111 HONDO_SDC_IN=tests/cases/fixed_period.sdc HONDO_SDC_OUT=$(FLOW_WORK)/bad_fixed_period.sdc \
 	  $(OPENROAD) flow/eco_sdc.tcl)
 	HONDO_MUTATE=tests/cases/scan_chain_cut.tcl HONDO_NETLIST=$(SCAN)/chain_cut.v $(SCAN_CHAINS)

@@ -1,10 +1,15 @@
-# TIMING ECO ROUND BY THRESHOLD-VOLTAGE SWAPS
+# TIMING ECO ROUND BY THRESHOLD-VOLTAGE SWAPS: THE CHOICE
 # A setup round on a routed and filled layout that changes only the threshold voltage of cells.
 # In the kit the L, R and SL flavours of a cell share its size and its pins, so a swap in place
 # leaves the placement, the fill and every wire as they were: no legalization and no new route,
 # only a new extraction, final report and GDS. The Makefile copies the round before's
 # 6_1_fill.odb and 6_final.spef into this variant as 5_eco_in.*, with the SDC of the round's
 # period.
+#
+# This session only chooses the swaps, and writes them to eco_swaps.txt; flow/eco_vt_apply.tcl
+# makes them on a fresh copy of the database. In this session the repair's swaps take the wires
+# off every net of a swapped cell (round 3's first try: five nets left open, found by sign-off's
+# lvs), so its database is never written.
 #
 # Hold is not repaired here, since a hold cell needs a site and a route: the round reports the
 # hold slack after the swaps, and the run's sign-off judges it.
@@ -37,7 +42,7 @@ foreach inst [$block getInsts] {
 # A swap marks the cell's nets for the global router, which has no nets loaded in a session that
 # has not routed: the swap then stops with a segmentation fault in GlobalRouter::addDirtyNet
 # (seen in a trial of this round). Starting an incremental global route loads them. It is never
-# ended, since no wire is to change.
+# ended: this session's database is not written.
 global_route -start_incremental
 # HONDO_ECO_MOVES replaces the swap only for the bad input of 'make eco-vt-bad', a size-up, which
 # the check below must stop.
@@ -71,16 +76,13 @@ if {[dict size $before] != [llength [$block getInsts]]} {
   utl::error FLW 57 "the round removed cells"
 }
 puts "ECO cells: $swapped swapped of [dict size $before]"
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# TIMING ON THE SAME WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-foreach scene {WC BC} {
-  read_spef -corner $scene $::env(RESULTS_DIR)/6_0_eco.spef
+set fh [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] ne [$inst getMaster]} {
+    puts $fh [list [$inst getName] [[$inst getMaster] getName]]
+  }
 }
-eco_report "after"
-puts "ECO complete"
+close $fh
+# The slack that the repair estimated; the apply step times the swapped layout again.
+eco_report "estimated"
+puts "ECO swaps chosen"

@@ -2,16 +2,16 @@ name,figure,value
 hondo_pd,bench_cycles,9868
 hondo_pd,bench_latency_cycles,7
 hondo_pd,bench_prims_per_kcycle,2000
-hondo_pd,cell_area_um2,8848.32
+hondo_pd,cell_area_um2,8859.27
 hondo_pd,core_area_um2,21201.7
 hondo_pd,die_area_um2,22505.7
 hondo_pd,excepted_endpoints,268
 hondo_pd,exceptions,12
-hondo_pd,hold_slack_ns,0.005253
+hondo_pd,hold_slack_ns,0.003975
 hondo_pd,max_delays_ns,1
 hondo_pd,period_ns,1.149
-hondo_pd,power_mw,71.9796
-hondo_pd,setup_slack_ns,0.018293
+hondo_pd,power_mw,71.996
+hondo_pd,setup_slack_ns,0.015978
 hondo_pd,synth_cells,48369
 hondo_pd,timed_endpoints,51194
-hondo_pd,wire_length_um,565741
+hondo_pd,wire_length_um,565534
