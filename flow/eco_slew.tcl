@@ -161,7 +161,8 @@ for {set try 1} {1} {incr try} {
   set text [read $fh]
   close $fh
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  set pin [string map {\\ {}} [lindex $pins end]]
+  # The log escapes the brackets as the database's names do, so the name is used as it stands.
+  set pin [lindex $pins end]
   set iterm [$block findITerm $pin]
   if {$pin eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 59 "detailed route, try $try: DRT-1231 on a pin that the log does not name or the block does not have: '$pin'"

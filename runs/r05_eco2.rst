@@ -91,7 +91,11 @@ its wires or the cell count changes, extracts and times the result::
 
 ``make eco-vt-bad`` runs both steps on bad inputs: size-ups in place of swaps must stop the
 choice (``FLW-0056``, seen at commit 1bde3d4), and tests/cases/swap_not_flavour.txt must stop the
-apply step (``FAIL swap``); see below for the run of the two-step version.
+apply step (``FAIL swap``). On the two-step version, at commit 8986f15, both stopped as they
+must::
+
+    [ERROR FLW-0056] place10902 went from BUFx3_ASAP7_75t_L to BUFx4f_ASAP7_75t_L, not a swap of flavour
+    FAIL swap: place10902 from BUFx3_ASAP7_75t_L to BUFx4f_ASAP7_75t_L is not a swap of flavour
 
 The first 900 MHz round
 -----------------------
@@ -131,3 +135,74 @@ Every group but electrical passed; the three slow pins are the only miss, and st
     clk_core WC: insertion 308.6 ps over 11503 registers, 3986 port registers, worst +37.3 ps (l2_pipe.data_group\[7\].stage_a_data\[34\]$_DFF_P_)
     clk_core BC: insertion 181.5 ps over 11503 registers, 3986 port registers, worst +25.3 ps (l2_pipe.stage_a_valid$_DFF_P_)
     SCAN PASS: 16 chains, longest 767 flops, 14007 bits checked
+
+Sign-off of the 900 MHz round
+-----------------------------
+
+The first ``make signoff-900 SIGNOFF_ARGS=--record``, at commit 8986f15, failed power and ir on
+the configuration, not the layout: the workload bench ran clk_core at design.json's 1.149 ns.
+signoff/hondo_pd_900.toml now names the workload with ``+period_ns=1.111``, which the bench
+reads first; ``--only power,ir`` then passed (72.8 mW). The same run failed sdc on the setup
+uncertainty (33.4 ps against the limits file's 34.5 ps), which stands in ``signoff/pending`` as
+a limit that misstates the requirement (3% of the period). The second full run, with those two
+changes in the working tree, wrote the ``hondo_pd_900`` rows of ``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed, 240 s
+    OPEN  electrical   11 of 13 items passed, 181 s
+            fail slew/func/SS: 3 pins over; worst l2_pipe.data_group[1].stage_b_data[9]$_DFF_P_/D 0.3514 ns (at most 0.32), l2_pipe.data_group[5].stage_b_data[2]$_DFF_P_/D 0.3284 ns (at most 0.32)
+    OPEN  sdc          22 of 23 items passed, 843 s
+            fail uncertainty/func: clk_core setup: 0.0334 ns (above 0 and at least 0.0345)
+    figures: ... power_mw=72.832 period_ns=1.111 setup_slack_ns=0.007241 hold_slack_ns=0.003975 ...
+    SIGNOFF OPEN hondo_pd_900 (not signed off): 27 passed; open: electrical, sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+``check-final-900`` (the same checks, timed with the round's 1,111 ps SDC) passed at both
+corners, SLVT 4,323 of 59,468 cells (7.3%). ``make views`` and ``make views-900`` wrote the
+hand-off views of both revisions (WC setup +16.0 and +7.2 ps, BC hold +4.0 ps in the timing
+sessions). The scan shift simulation was not run on the 900 MHz netlist, whose swaps change
+no connection.
+
+Own checks on bad inputs
+------------------------
+
+``make check-final-bad`` on round 3's layout::
+
+    FAIL slvt: 38.2% of the cells are SLVT, above 28%                          (slvt_heavy)
+    FAIL skew: l2_pipe.data_group\[0\].stage_a_data\[0\]$_DFF_P_ at WC is -287.3 ps from the mean, beyond 5% of 1111 ps
+    FAIL utilization: 74.7% of the core, above 70%                             (cell_bloat_8000)
+    FAIL period: clk_core has 1149.0 ps, not 1111                              (fixed_period)
+    SCAN FAIL: 422 of 14007 bits wrong                                         (scan_chain_cut)
+    utilization 64.4% of the core                                              (cell_bloat)
+    cell_bloat passed, but must fail
+
+Every case failed as it must except the listed miss ``cell_bloat``, so the target ended in an
+error, as intended.
+
+The slew round with a route of the changed nets
+------------------------------------------------
+
+``flow/eco_slew.tcl`` splits the pins still over 280 ps, as round 2 did, and routes only the
+changed nets: an incremental global route, pin access for every pin, and a detailed route that,
+on ``DRT-1231``, takes the wires off the named pin's net and runs again. A trial on round 2's
+layout (variant ``ecoslewtrial``, eight threads, from 03:58 UTC) split 15 nets, added 15
+buffers and routed 30 nets; the detailed router's first two iterations took 25 and 26 minutes
+(1,701 and 1,370 violations), and the third stopped::
+
+    [ERROR DRT-1231] Pin lane0.b1_payload_low\[49\]$_DFF_P_/D does not have access point
+    [ERROR FLW-0059] detailed route, try 1: DRT-1231 on a pin that the log does not name or the block does not have: 'lane0.b1_payload_low[49]$_DFF_P_/D'
+
+So pin access for every pin before the route did not prevent the stop, and the cause given in
+runs/r04_eco.rst (pins of nets that keep their wires get no access point) is not confirmed. The
+retry found the pin in the log but stripped the escapes that the database's names carry, and so
+did not find it; the script now uses the name as logged. The round has not run since: at about
+25 minutes an iteration it would not have ended, with the swap round and both sign-offs after
+it, inside this run's time.
+
+A probe in a separate session at SS on round 3's layout swapped the drivers of the slow nets to
+SLVT in memory and read the slews again::
+
+    input_stage.slot_store[1].field_group[2].stored[40]$_DFF_P_/SI 318.1
+    l2_pipe.data_group[1].stage_b_data[9]$_DFF_P_/D 335.3
+    l2_pipe.data_group[5].stage_b_data[2]$_DFF_P_/D 313.7
+
+Two of the three pins would pass by a few picoseconds; the third needs a buffer. This was not
+made a round.

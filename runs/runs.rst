@@ -63,3 +63,13 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0
      - 0 router markers; sign-off DRC clean in 50 of 247 windows
      - 58.2%
+   * - 5
+     - r05_eco2.rst
+     - GDS and full sign-off at 870 MHz (ECO rounds 2 and 3: split and full route, then one
+       threshold-voltage swap): SIGNOFF OPEN on 3 slew pins; the 900 MHz round (two swaps)
+     - +16.0 ps (sign-off); +7.2 ps at 1,111 ps
+     - 0
+     - +4.0 ps (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC clean in 50 of 247 windows
+     - 58.2%

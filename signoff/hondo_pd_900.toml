@@ -11,6 +11,11 @@ start = "build/flow/results/asap7/hondo_pd/eco3/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the 900 MHz revision is timing ECO rounds on the routed 870 MHz database, with the netlist's function, the clock tree and the pins unchanged"
 
+[power]
+# The bench takes its clk_core period from +period_ns; the first one on the line is read, so this
+# one stands before the 1.149 ns that sign-off appends from design.json.
+workload = "test=workload +period_ns=1.111"
+
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]

@@ -12,84 +12,90 @@ two cycles. The block is one flat level in ASAP7, about 48,000 cells and
 twelve `fakeregfile_128x64` SRAMs, built for 870 MHz with a 900 MHz timing
 ECO to follow.
 
-![run 4, the first ECO round, routed](runs/r04_eco.png)
+![run 5, the 870 MHz revision's final layout](runs/r05_eco2.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit dc1afe4
-(`WB_DEPTH` 6, outline 183.6 x 122.6 um). Run 4, the first scripted ECO
-round on run 3's routed layout (`make eco`), reached a GDS, and
-`make signoff SIGNOFF_ARGS=--record` ran end to end on it at commit
-af24f63: SIGNOFF FAIL, with 24 groups passed and one miss left, slew
-(32 pins over 320 ps at SS on seven long nets, worst 449 ps). The other
-three failed groups (drc, slack, clocks) and record failed only on pending
-rows that nothing failed under any more; those rows are gone. Setup
-(+18.3 ps) and hold (+5.3 ps at FF) are met, DRC is clean in the 50
-windows that the deck ran, and the project's own checks and the scan
-shift passed. Round 2 (`make eco2`, `flow/eco_round.tcl`) splits the slow
-nets and routes the block again; it was running when these figures were
-written. The 900 MHz rounds have not run. Every known miss stands in
+The design is **not signed off** at either clock. The RTL is frozen at
+commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x 122.6 um).
+
+- **870 MHz** (signoff/hondo_pd.toml, layout of the variant `eco3`):
+  `make signoff SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 27 groups
+  pass and the one miss, slew, is pending: 3 pins over 320 ps at SS
+  (worst 351 ps), none at TT or FF. Setup +16.0 ps, hold +4.0 ps, DRC
+  clean in the windows that the deck ran, LVS, equivalence and the rest
+  pass, and the project's own checks and the scan shift pass.
+- **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, one round of
+  two threshold-voltage swaps on the 870 MHz layout): `make signoff-900
+  SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 27 groups pass, [frozen]
+  among them; open are the same 3 slow pins and the setup uncertainty,
+  where the limits file asks 34.5 ps at any period and the requirements
+  3% of it (33.3 ps at 1.111 ns; 33.4 ps in the SDC). Setup +7.2 ps at
+  1,111 ps, hold +4.0 ps.
+
+The layout is the placed and routed design of run 3 (commit 7b62f25's
+flow) taken through four ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst):
+round 1 repair and a full new route; round 2 a split of the slow nets and a
+full new route; round 3 one threshold-voltage swap at 1,149 ps; the
+900 MHz round two more swaps at 1,111 ps. Every known miss stands in
 signoff/pending.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| `clk_core` setup at SS, `func` | 1,149 ps, slack >= 0 | +18.3 ps (`eng2_ready` to the throttle); run 3: -19.5 ps | run 4 sign-off |
-| hold at SS / FF | slack >= 0 | +5.3 ps at FF (sign-off's worst of its corners); run 3: -12.3 ps at FF | run 4 sign-off |
-| port registers within the window | 5% of the period, built to 55 ps | +43.4 ps (SS), +23.5 ps (FF) | run 4, `check-final` |
-| clock-pin slew at TT | 60 ps | met (sign-off clocks); the moved sink has 22.9 ps at SS | run 4 |
-| slew | 320 ps at SS | 32 pins over on 7 nets, worst 449 ps; 29 at TT, 30 at FF (run 3: 101, worst 416 ps) | run 4 sign-off |
-| detailed route | no violations | 0 | run 4 |
-| global route overflow | none | 0 on every layer | run 4 |
-| DRC | none | clean in 50 of 247 windows (run 3: 174 `M6.W.2`, 18 `V7.M7.EN.1` at the via stacks) | run 4 sign-off |
-| LVS, equivalence, structure, crossings, routing, placement, grid, macros | pass | pass | run 4 sign-off |
-| RTL match, gate simulation, power, IR | pass | pass | run 4 sign-off |
-| port buffers | a buffer at each port | met (scan ports buffered after stitching) | run 4 sign-off |
-| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | run 4, `scan-shift` |
-| IR drop | 3% | 1.28% (8.99 mV) | run 4 sign-off |
-| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | run 4 sign-off |
-| throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | bench |
-| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | bench |
-| coverage | 90% of lines and branches | 100% and 100% | run 4 sign-off |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 4 sign-off |
-| cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells on the layout by sign-off's count | run 4 sign-off |
-| outline | 3:2 at 52% | 183.6 x 122.6 um die; utilization 58.2% after repair | run 4 |
-| SLVT share | 28% of cells | 7.3% | run 4, `check-final` |
-| 900 MHz ECO | three rounds, 5% of instances | not run (`make eco900`, `make signoff-900` written) | |
+| target | limit | 870 MHz (`eco3`) | 900 MHz (`eco900`) | source |
+|---|---|---|---|---|
+| `clk_core` setup at SS, `func` | slack >= 0 | +16.0 ps at 1,149 ps | +7.2 ps at 1,111 ps | sign-off, run 5 |
+| hold, worst corner | slack >= 0 | +4.0 ps | +4.0 ps | sign-off, run 5 |
+| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.3 ps (FF) | the same tree | `check-final`, run 5 |
+| clock-pin slew at TT | 60 ps | met (sign-off clocks) | met | sign-off, run 5 |
+| slew | 320 ps | 3 pins over at SS, worst 351 ps; none at TT or FF (run 4: 32, worst 449 ps) | the same 3 pins | sign-off, run 5 |
+| detailed route | no violations | 0 | the same wires | run 5 |
+| global route overflow | none | 0 on every layer (33.1% used) | the same wires | run 5 |
+| DRC | none | clean in 50 of 247 windows | clean in 50 of 247 windows | sign-off, run 5 |
+| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 5 |
+| RTL match, gate simulation | pass | pass | pass | sign-off, run 5 |
+| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 5 |
+| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | not run on the 900 MHz netlist | `scan-shift`, run 5 |
+| IR drop | 3% | 1.32% (9.24 mV) | pass | sign-off, run 5 |
+| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 5 |
+| throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench |
+| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench |
+| coverage | 90% of lines and branches | 100% and 100% | | sign-off |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | | sign-off |
+| cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count (run 4) | | sign-off |
+| SLVT share | 28% of cells | 7.3% (4,321 of 59,468) | 7.3% (4,323) | `check-final`, run 5 |
 
-Layout figures are from run 4 (runs/r04_eco.rst): the flow of commit
-33f5133 for the ECO, judged by `make signoff` at commit af24f63, whose
-figures are in runs/signoff.csv. Function figures (bench, coverage,
-mutants) come from the same sign-off run. CI (`.ci/run` from a fresh clone
-of 9a9c082 with an empty HOME) passed in 12 min.
+Figures come from run 5 (runs/r05_eco2.rst): the 870 MHz sign-off at
+commit 1bde3d4 with the changes of commit 8986f15 in the working tree,
+and the 900 MHz sign-off at 8986f15 with the [power] workload and pending
+row of the next commit, both recorded in runs/signoff.csv. Function
+figures come from the same sign-off runs. `make views` and
+`make views-900` wrote both revisions' hand-off views under build/.
 
-Closed at 870 MHz on run 4: setup, hold, clock-pin slew, port-register
-window, DRC in the windows that the deck ran, LVS, equivalence, RTL match,
-gate simulation, power, IR, structure, crossings, the bench, coverage,
-mutants and the scan shift. The stall loop is proved free of overflow at
-`WB_DEPTH` 2 and 6 and in order on two engine columns, and the register
-bridge is proved against resets of either side.
+Closed at 870 MHz: setup, hold, clock-pin slew, port-register window, DRC
+in the windows that the deck ran, LVS, equivalence, RTL match, gate
+simulation, power, IR, structure, crossings, routing, parasitics, the
+bench, coverage, mutants and the scan shift. The stall loop is proved
+free of overflow at `WB_DEPTH` 2 and 6 and in order on two engine
+columns, and the register bridge is proved against resets of either side.
 
 Open:
 
-- Slew (run 4): 32 pins on seven nets, long nets whose extracted slew is
-  about twice the estimate that the repair judged them by. Round 2
-  (`make eco2`) puts a buffer halfway to the slow pins of every net with
-  a pin over 280 ps; its route had not finished.
-- `make check-final-bad` on run 4's layout: the SLVT, skew, 8,000-buffer
-  utilization and `fixed_period` cases fail as they must, and a cut scan
-  chain fails the shift simulation (422 of 14,007 bits wrong); the
-  `cell_bloat` case (3,000 buffers) does not fail the utilization check
-  (64.4% under 70%), a listed miss kept as the target's last case, so the
-  target ends in an error. `make views` has run on run 2's layout only.
-- The 900 MHz rounds have not run on the 870 MHz revision's final
-  database. `make eco900` is round 1: threshold-voltage swaps on the
-  routed layout, timed with the constraints resolved at 1,111 ps. A trial
-  of it on run 4's layout (variant `eco900trial`, by hand) read +2.3 ps
-  setup and +5.3 ps hold before and swapped two cells to SLVT, for
-  +6.8 ps setup and +5.3 ps hold after a new extraction.
-  `make eco-vt-bad` runs the same round with size-ups instead of swaps,
-  and its check stops it as it must (`FLW-0056`, `place10902` from
-  `BUFx3` to `BUFx4f`).
+- Slew at 870 and 900 MHz: three pins over 320 ps at SS on long nets
+  (`l2_pipe.data_group[1].stage_b_data[9]` D 351 ps,
+  `l2_pipe.data_group[5].stage_b_data[2]` D 328 ps,
+  `input_stage.slot_store[1].field_group[2].stored[40]` SI 327 ps). They
+  were under the 280 ps split threshold on run 4's wires and went over on
+  round 2's new route. A slew round that routes only the changed nets
+  (`flow/eco_slew.tcl`, `make eco4`) stopped in a trial with `DRT-1231`
+  on an untouched pin, and its retry then failed on a name-escaping bug
+  that is now fixed; it has not run since. A probe of swapping the
+  drivers to SLVT brought two of the pins under the limit (318 and
+  314 ps) and the third to 335 ps; that was not made a round.
+- 900 MHz: the limits file asks at least 34.5 ps of setup uncertainty at
+  any period, where the requirements give 3% of the period (33.3 ps at
+  1.111 ns); listed in signoff/pending.
+- `make check-final-bad`: every case fails as it must except the listed
+  miss `cell_bloat` (3,000 buffers reach 64.4% utilization, under 70%), so
+  the target ends in an error by design.
 - The limits file plans 100,000 cells where the requirements give about
   50,000; sign-off's size group passes with that figure as a note.
 
@@ -119,8 +125,11 @@ Other targets:
 | `make cts`, `grt`, `route`, `finish`, `gds` | later stages; `grt` writes build/flow/grt_timing.txt before the detailed route |
 | `make eco` | one scripted round of repair on the routed database (`flow/eco.tcl`), with the supply via stacks built again, then the final report and GDS of the variant `eco` |
 | `make eco2` | round 2 on round 1's layout (`flow/eco_round.tcl`): the slow nets split, repair, a full route, final report and GDS of the variant `eco2`; `make eco2-trial` stops it before the route |
-| `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on round 2's layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml and the final checks; its hand-off views under build/views_900 |
-| `make views` | LEF abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF of the ECO's layout under build/views |
+| `make eco3` | round 3 on round 2's layout: threshold-voltage swaps at 1,149 ps, chosen by `flow/eco_vt.tcl` and made by `flow/eco_vt_apply.tcl`, no new route; the 870 MHz revision's final layout |
+| `make eco4` | a slew round on round 3's layout (`flow/eco_slew.tcl`): split of the slow nets and a route of the changed nets only; not yet run through |
+| `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
+| `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml and the final checks; its hand-off views under build/views_900 |
+| `make views` | LEF abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
 | `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
 | `make report-placed` | worst paths after global placement |
