@@ -194,7 +194,7 @@ the named test or run has passed.
      - minor
      - The 870 MHz tree is built to 55 ps of the mean.
      - Own skew script on the 870 MHz layout, judged at both periods.
-     - Run on the routed layouts. Run 2 failed at +80.4 ps (WC), on L2 stage A behind a long gate leaf. Run 3, with gate leaves of at most 20 um, passed at +51.7 ps (WC) and +41.0 ps (FF), inside 55 ps and 5% of both periods (runs/r03_route.rst).
+     - Run on the routed layouts. Run 2 failed at +80.4 ps (WC), on L2 stage A behind a long gate leaf. Run 3, with gate leaves of at most 20 um, passed at +51.7 ps (WC) and +41.0 ps (FF), inside 55 ps and 5% of both periods (runs/r03_route.rst). On run 5's 870 MHz layout +37.3 ps (WC) and +25.3 ps (FF), and the 900 MHz round, whose swaps leave the tree as it is, passed the same check with its 1,111 ps SDC (runs/r05_eco2.rst).
    * - R2-1
      - A ``SCREEN`` write waits behind a stopped engine and ``rst_reg_n``
        pulses. The ``clk_reg`` address and data registers follow the pins
@@ -239,5 +239,5 @@ the named test or run has passed.
 
 Bench runs are named by their plusargs. The bench results are those of
 the signoff bench at commit 732e22c. ``make formal``, ``make sim-depths``
-and ``make xcheck`` were run at commit 96c02c1. No sign-off timing, power or
-IR run has been recorded against these rows yet.
+and ``make xcheck`` were run at commit 96c02c1. Sign-off timing, power and IR
+were recorded on run 5's layouts (runs/signoff.csv, runs/r05_eco2.rst).

@@ -68,7 +68,8 @@ commit 1bde3d4 with the changes of commit 8986f15 in the working tree,
 and the 900 MHz sign-off at 8986f15 with the [power] workload and pending
 row of the next commit, both recorded in runs/signoff.csv. Function
 figures come from the same sign-off runs. `make views` and
-`make views-900` wrote both revisions' hand-off views under build/.
+`make views-900` wrote both revisions' hand-off views under build/. CI (`.ci/run` from a fresh clone of
+e38f560 with an empty HOME) passed in 8.5 min.
 
 Closed at 870 MHz: setup, hold, clock-pin slew, port-register window, DRC
 in the windows that the deck ran, LVS, equivalence, RTL match, gate
