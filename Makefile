@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 eco-slew \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift picture
 
@@ -245,13 +245,12 @@ $(STAMPS)/eco3.$(ECO3_HASH): $(STAMPS)/eco2.$(ECO2_HASH)
 	touch $@
 
 # ECO ROUND 4
-# The slew round (flow/eco_slew.tcl) on round 3's layout, in the variant 'eco4': the pins still
-# over HONDO_ECO_SPLIT_SLEW are split behind buffers, and only the changed nets are routed again.
+# Slew by swaps on round 3's layout, in the variant 'eco4': the driver of each net with a pin over
+# 320 ps goes to its SL flavour (flow/eco_slew_swap.tcl), made and timed by flow/eco_vt_apply.tcl.
 ECO4_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco4
 ECO4_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco4
 ORFS_ECO4 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco4,$(ORFS))
-ECO4_TRIES := 4
-ECO4_HASH := $(call hash,flow/eco_slew.tcl,$(ECO3_HASH) $(ECO4_TRIES))
+ECO4_HASH := $(call hash,flow/eco_slew_swap.tcl flow/eco_vt_apply.tcl,$(ECO3_HASH) 320)
 $(call stamp_valid,eco4,$(ECO4_RESULTS)/6_final.gds)
 
 eco4: $(STAMPS)/eco4.$(ECO4_HASH)
@@ -260,19 +259,36 @@ $(STAMPS)/eco4.$(ECO4_HASH): $(STAMPS)/eco3.$(ECO3_HASH)
 	rm -rf $(ECO4_RESULTS) $(ECO4_LOGS)
 	mkdir -p $(ECO4_LOGS)
 	$(call eco_copy,$(ECO4_RESULTS),$(ECO3_RESULTS))
-	HONDO_ECO_ROUTE_TRIES=$(ECO4_TRIES) $(ORFS_ECO4) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	grep -q '^ECO complete' $(ECO4_LOGS)/6_0_eco.log
-	grep -E '^ECO|^tns|^worst|violation count' $(ECO4_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco4.txt
+	HONDO_ODB=$(ECO4_RESULTS)/5_eco_in.odb HONDO_SPEF=$(ECO4_RESULTS)/5_eco_in.spef HONDO_SDC=$(ECO4_RESULTS)/5_eco_in.sdc \
+	  HONDO_SLEW_LIMIT=320 HONDO_SWAPS_OUT=$(ECO4_RESULTS)/eco_swaps.txt \
+	  $(OPENROAD) flow/eco_slew_swap.tcl | tee $(ECO4_LOGS)/6_0_eco.log
+	$(call vt_apply,$(ECO4_RESULTS),$(ECO4_LOGS),$(FLOW_WORK)/eco4.txt)
 	$(ORFS_ECO4) do-6_final.sdc do-6_report do-gds
 	touch $@
+
+# SLEW ROUND WITH A ROUTE
+# The slew round (flow/eco_slew.tcl) on the final layout, in the variant 'ecoslew': the pins still
+# over HONDO_ECO_SPLIT_SLEW are split behind buffers, and only the changed nets are routed again.
+# Not part of the final chain: its trial stopped in the detailed route (runs/r05_eco2.rst).
+ECOSLEW_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/ecoslew
+ECOSLEW_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/ecoslew
+ORFS_ECOSLEW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecoslew,$(ORFS))
+
+eco-slew: final
+	rm -rf $(ECOSLEW_RESULTS) $(ECOSLEW_LOGS)
+	mkdir -p $(ECOSLEW_LOGS)
+	$(call eco_copy,$(ECOSLEW_RESULTS),$(FINAL_RESULTS))
+	HONDO_ECO_ROUTE_TRIES=4 $(ORFS_ECOSLEW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO complete' $(ECOSLEW_LOGS)/6_0_eco.log
+	$(ORFS_ECOSLEW) do-6_final.sdc do-6_report do-gds
 
 # FINAL LAYOUT OF THE 870 MHZ REVISION
 # The last round, which sign-off, the final checks, the views, the picture and the 900 MHz round
 # read.
-FINAL_RESULTS := $(ECO3_RESULTS)
-FINAL_HASH := $(ECO3_HASH)
-FINAL_STAMP := $(STAMPS)/eco3.$(ECO3_HASH)
+FINAL_RESULTS := $(ECO4_RESULTS)
+FINAL_HASH := $(ECO4_HASH)
+FINAL_STAMP := $(STAMPS)/eco4.$(ECO4_HASH)
 final: $(FINAL_STAMP)
 
 # 900 MHZ ROUND 1

@@ -1,21 +1,25 @@
-Run 5: ECO rounds 2 and 3 at 870 MHz, and the first 900 MHz round
-=====================================================================
+Run 5: ECO rounds 2 to 4 at 870 MHz, and the first 900 MHz round
+===================================================================
 
 Run 4's layout (the first ECO round) met timing and DRC, and left 32 slow pins on seven long
-nets (runs/r04_eco.rst). This run is three more rounds on it, each with its own flow variant and
+nets (runs/r04_eco.rst). This run is four more rounds on it, each with its own flow variant and
 database:
 
 - round 2, ``make eco2`` (``flow/eco_round.tcl``, commit 9a9c082): every load pin over 280 ps of
   extracted slew split behind a buffer, repair, and a full route of the block;
 - round 3, ``make eco3`` (``flow/eco_vt.tcl`` and ``flow/eco_vt_apply.tcl``): threshold-voltage
   swaps at 1,149 ps, with no change to placement or wires;
-- the first 900 MHz round, ``make eco900``: the same swap round at 1,111 ps on round 3's layout,
-  with the constraints resolved at that period by ``flow/eco_sdc.tcl``.
+- round 4, ``make eco4`` (``flow/eco_slew_swap.tcl`` and ``flow/eco_vt_apply.tcl``): the drivers
+  of the nets with a pin over 320 ps swapped to SLVT, the 870 MHz revision's final layout;
+- the first 900 MHz round, ``make eco900``: the swap round at 1,111 ps on the 870 MHz final
+  layout, with the constraints resolved at that period by ``flow/eco_sdc.tcl``. It ran first on
+  round 3's layout and then again on round 4's; the figures below say which.
 
 .. image:: r05_eco2.png
 
 The picture is round 3's final database (``6_final.def`` of the variant ``eco3``), drawn by
-``scripts/layout_png.py`` at 600 pixels; round 3 has the wires of round 2.
+``scripts/layout_png.py`` at 600 pixels; rounds 3, 4 and the 900 MHz round keep the wires of
+round 2 and change only cell flavours.
 
 Round 2: split and full route
 -----------------------------
@@ -97,6 +101,23 @@ must::
     [ERROR FLW-0056] place10902 went from BUFx3_ASAP7_75t_L to BUFx4f_ASAP7_75t_L, not a swap of flavour
     FAIL swap: place10902 from BUFx3_ASAP7_75t_L to BUFx4f_ASAP7_75t_L is not a swap of flavour
 
+Round 4: the slow nets' drivers to SLVT
+---------------------------------------
+
+The driver probe (below, under the slew round) showed that a swap of the drivers alone brings
+two of the three pins under the limit, so round 4 makes those swaps as a round of its own, on
+round 3's layout, with the apply step of round 3::
+
+    ECO slow input_stage.slot_store[1].field_group[2].stored[40]$_DFF_P_/SI 327.0 ps, driven by scan_in_12__port_buffer (BUFx4_ASAP7_75t_L)
+    ECO slow l2_pipe.data_group[1].stage_b_data[9]$_DFF_P_/D 351.4 ps, driven by place9620 (BUFx3_ASAP7_75t_L)
+    ECO slow l2_pipe.data_group[5].stage_b_data[2]$_DFF_P_/D 328.4 ps, driven by place9865 (BUFx3_ASAP7_75t_L)
+    ECO cells: 3 swapped, 60091 wired nets kept
+    ECO after
+    worst slack max 14.07
+    worst slack min 3.97
+    max slew violation count 1
+    l2_pipe.data_group[1].stage_b_data[9]$_DFF_P_/D  320.00  335.35  -15.35 (VIOLATED)
+
 The first 900 MHz round
 -----------------------
 
@@ -160,6 +181,33 @@ corners, SLVT 4,323 of 59,468 cells (7.3%). ``make views`` and ``make views-900`
 hand-off views of both revisions (WC setup +16.0 and +7.2 ps, BC hold +4.0 ps in the timing
 sessions). The scan shift simulation was not run on the 900 MHz netlist, whose swaps change
 no connection.
+
+Sign-off of round 4 (870 MHz) and of the 900 MHz round on it
+-------------------------------------------------------------
+
+Round 4's layout became the 870 MHz revision's final layout, and the 900 MHz round ran again on
+it (the same two swaps, ``_61217_`` and ``_72519_``, +7.24 ps and one slow pin after its
+extraction). Both sign-offs ran with ``--record`` at commit 2b3b8e8 with round 4's changes in the
+working tree (committed next), and rewrote ``runs/signoff.csv``::
+
+    870 MHz:
+    OPEN  electrical   11 of 13 items passed, 129 s
+            fail slew/func/SS: 1 pins over; worst l2_pipe.data_group[1].stage_b_data[9]$_DFF_P_/D 0.3353 ns (at most 0.32)
+    figures: ... power_mw=71.996 period_ns=1.149 setup_slack_ns=0.015978 hold_slack_ns=0.003975 ...
+    SIGNOFF OPEN hondo_pd (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slvt 4324 of 59468 cells, 7.3%
+    SCAN PASS: 16 chains, longest 767 flops, 14007 bits checked
+
+    900 MHz:
+    OPEN  electrical   11 of 13 items passed, 213 s
+    OPEN  sdc          22 of 23 items passed, 1060 s
+    figures: ... power_mw=72.832 period_ns=1.111 setup_slack_ns=0.007241 hold_slack_ns=0.003975 ...
+    SIGNOFF OPEN hondo_pd_900 (not signed off): 27 passed; open: electrical, sdc; not applicable: antenna, rebuilt, levels, faults, record
+    slvt 4326 of 59468 cells, 7.3%
+
+Against the 870 MHz final layout the 900 MHz round changed 2 of 59,468 cells, and [frozen]
+passed. The check-final figures (port-register window +37.3 ps at WC, +25.3 ps at FF) did not
+move, as no clock cell changed.
 
 Own checks on bad inputs
 ------------------------

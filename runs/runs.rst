@@ -65,8 +65,9 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 58.2%
    * - 5
      - r05_eco2.rst
-     - GDS and full sign-off at 870 MHz (ECO rounds 2 and 3: split and full route, then one
-       threshold-voltage swap): SIGNOFF OPEN on 3 slew pins; the 900 MHz round (two swaps)
+     - GDS and full sign-off at 870 MHz (ECO rounds 2 to 4: split and full route, one swap for
+       setup, three driver swaps for slew): SIGNOFF OPEN on 1 slew pin; the 900 MHz round (two
+       swaps): SIGNOFF OPEN on the same pin and the limit's setup uncertainty
      - +16.0 ps (sign-off); +7.2 ps at 1,111 ps
      - 0
      - +4.0 ps (sign-off)

@@ -10,7 +10,7 @@ hondo_pd,exceptions,12
 hondo_pd,hold_slack_ns,0.003975
 hondo_pd,max_delays_ns,1
 hondo_pd,period_ns,1.149
-hondo_pd,power_mw,71.996
+hondo_pd,power_mw,71.9961
 hondo_pd,setup_slack_ns,0.015978
 hondo_pd,synth_cells,48369
 hondo_pd,timed_endpoints,51194
@@ -26,7 +26,7 @@ hondo_pd_900,exceptions,12
 hondo_pd_900,hold_slack_ns,0.003975
 hondo_pd_900,max_delays_ns,1
 hondo_pd_900,period_ns,1.111
-hondo_pd_900,power_mw,72.8317
+hondo_pd_900,power_mw,72.8319
 hondo_pd_900,setup_slack_ns,0.007241
 hondo_pd_900,synth_cells,48369
 hondo_pd_900,timed_endpoints,51194

@@ -12,41 +12,42 @@ two cycles. The block is one flat level in ASAP7, about 48,000 cells and
 twelve `fakeregfile_128x64` SRAMs, built for 870 MHz with a 900 MHz timing
 ECO to follow.
 
-![run 5, the 870 MHz revision's final layout](runs/r05_eco2.png)
+![run 5, the wires of the 870 MHz revision's final layout](runs/r05_eco2.png)
 
 ## Status
 
 The design is **not signed off** at either clock. The RTL is frozen at
 commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x 122.6 um).
 
-- **870 MHz** (signoff/hondo_pd.toml, layout of the variant `eco3`):
+- **870 MHz** (signoff/hondo_pd.toml, layout of the variant `eco4`):
   `make signoff SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 27 groups
-  pass and the one miss, slew, is pending: 3 pins over 320 ps at SS
-  (worst 351 ps), none at TT or FF. Setup +16.0 ps, hold +4.0 ps, DRC
+  pass and the one miss, slew, is pending: 1 pin over 320 ps at SS
+  (335 ps), none at TT or FF. Setup +16.0 ps, hold +4.0 ps, DRC
   clean in the windows that the deck ran, LVS, equivalence and the rest
   pass, and the project's own checks and the scan shift pass.
 - **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, one round of
   two threshold-voltage swaps on the 870 MHz layout): `make signoff-900
   SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 27 groups pass, [frozen]
-  among them; open are the same 3 slow pins and the setup uncertainty,
+  among them; open are the same slow pin and the setup uncertainty,
   where the limits file asks 34.5 ps at any period and the requirements
   3% of it (33.3 ps at 1.111 ns; 33.4 ps in the SDC). Setup +7.2 ps at
   1,111 ps, hold +4.0 ps.
 
 The layout is the placed and routed design of run 3 (commit 7b62f25's
-flow) taken through four ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst):
+flow) taken through five ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst):
 round 1 repair and a full new route; round 2 a split of the slow nets and a
-full new route; round 3 one threshold-voltage swap at 1,149 ps; the
-900 MHz round two more swaps at 1,111 ps. Every known miss stands in
+full new route; round 3 one threshold-voltage swap at 1,149 ps for setup;
+round 4 three swaps of slow nets' drivers; the 900 MHz round two more
+swaps at 1,111 ps. Every known miss stands in
 signoff/pending.
 
-| target | limit | 870 MHz (`eco3`) | 900 MHz (`eco900`) | source |
+| target | limit | 870 MHz (`eco4`) | 900 MHz (`eco900`) | source |
 |---|---|---|---|---|
 | `clk_core` setup at SS, `func` | slack >= 0 | +16.0 ps at 1,149 ps | +7.2 ps at 1,111 ps | sign-off, run 5 |
 | hold, worst corner | slack >= 0 | +4.0 ps | +4.0 ps | sign-off, run 5 |
 | port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.3 ps (FF) | the same tree | `check-final`, run 5 |
 | clock-pin slew at TT | 60 ps | met (sign-off clocks) | met | sign-off, run 5 |
-| slew | 320 ps | 3 pins over at SS, worst 351 ps; none at TT or FF (run 4: 32, worst 449 ps) | the same 3 pins | sign-off, run 5 |
+| slew | 320 ps | 1 pin over at SS, 335 ps; none at TT or FF (run 4: 32, worst 449 ps) | the same pin | sign-off, run 5 |
 | detailed route | no violations | 0 | the same wires | run 5 |
 | global route overflow | none | 0 on every layer (33.1% used) | the same wires | run 5 |
 | DRC | none | clean in 50 of 247 windows | clean in 50 of 247 windows | sign-off, run 5 |
@@ -61,15 +62,16 @@ signoff/pending.
 | coverage | 90% of lines and branches | 100% and 100% | | sign-off |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | | sign-off |
 | cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count (run 4) | | sign-off |
-| SLVT share | 28% of cells | 7.3% (4,321 of 59,468) | 7.3% (4,323) | `check-final`, run 5 |
+| SLVT share | 28% of cells | 7.3% (4,324 of 59,468) | 7.3% (4,326) | `check-final`, run 5 |
 
-Figures come from run 5 (runs/r05_eco2.rst): the 870 MHz sign-off at
-commit 1bde3d4 with the changes of commit 8986f15 in the working tree,
-and the 900 MHz sign-off at 8986f15 with the [power] workload and pending
-row of the next commit, both recorded in runs/signoff.csv. Function
-figures come from the same sign-off runs. `make views` and
-`make views-900` wrote both revisions' hand-off views under build/. CI (`.ci/run` from a fresh clone of
-e38f560 with an empty HOME) passed in 8.5 min.
+Figures come from run 5 (runs/r05_eco2.rst): the 870 MHz and 900 MHz
+sign-offs at commit 2b3b8e8 with round 4's changes (the next commit) in
+the working tree, both recorded in runs/signoff.csv, and the final checks
+in the same targets. Function figures come from the same sign-off runs.
+`make views` and `make views-900` then wrote both revisions' hand-off
+views under build/.
+CI (`.ci/run` from a fresh clone of e38f560 with an empty HOME) passed in
+8.5 min.
 
 Closed at 870 MHz: setup, hold, clock-pin slew, port-register window, DRC
 in the windows that the deck ran, LVS, equivalence, RTL match, gate
@@ -80,17 +82,15 @@ columns, and the register bridge is proved against resets of either side.
 
 Open:
 
-- Slew at 870 and 900 MHz: three pins over 320 ps at SS on long nets
-  (`l2_pipe.data_group[1].stage_b_data[9]` D 351 ps,
-  `l2_pipe.data_group[5].stage_b_data[2]` D 328 ps,
-  `input_stage.slot_store[1].field_group[2].stored[40]` SI 327 ps). They
-  were under the 280 ps split threshold on run 4's wires and went over on
-  round 2's new route. A slew round that routes only the changed nets
-  (`flow/eco_slew.tcl`, `make eco4`) stopped in a trial with `DRT-1231`
-  on an untouched pin, and its retry then failed on a name-escaping bug
-  that is now fixed; it has not run since. A probe of swapping the
-  drivers to SLVT brought two of the pins under the limit (318 and
-  314 ps) and the third to 335 ps; that was not made a round.
+- Slew at 870 and 900 MHz: one pin over 320 ps at SS,
+  `l2_pipe.data_group[1].stage_b_data[9]` D at 335 ps, at the far end of
+  a long net from `place9620`. Round 2's full route left three such pins
+  (they were under the 280 ps split threshold on run 4's wires); round 4
+  swapped their drivers to SLVT, which brought two under the limit and
+  this one from 351 ps. It needs a buffer. A slew round that routes only
+  the changed nets (`flow/eco_slew.tcl`, `make eco-slew`) stopped in a
+  trial with `DRT-1231` on an untouched pin, and its retry then failed on
+  a name-escaping bug that is now fixed; it has not run since.
 - 900 MHz: the limits file asks at least 34.5 ps of setup uncertainty at
   any period, where the requirements give 3% of the period (33.3 ps at
   1.111 ns); listed in signoff/pending.
@@ -126,8 +126,9 @@ Other targets:
 | `make cts`, `grt`, `route`, `finish`, `gds` | later stages; `grt` writes build/flow/grt_timing.txt before the detailed route |
 | `make eco` | one scripted round of repair on the routed database (`flow/eco.tcl`), with the supply via stacks built again, then the final report and GDS of the variant `eco` |
 | `make eco2` | round 2 on round 1's layout (`flow/eco_round.tcl`): the slow nets split, repair, a full route, final report and GDS of the variant `eco2`; `make eco2-trial` stops it before the route |
-| `make eco3` | round 3 on round 2's layout: threshold-voltage swaps at 1,149 ps, chosen by `flow/eco_vt.tcl` and made by `flow/eco_vt_apply.tcl`, no new route; the 870 MHz revision's final layout |
-| `make eco4` | a slew round on round 3's layout (`flow/eco_slew.tcl`): split of the slow nets and a route of the changed nets only; not yet run through |
+| `make eco3` | round 3 on round 2's layout: threshold-voltage swaps at 1,149 ps, chosen by `flow/eco_vt.tcl` and made by `flow/eco_vt_apply.tcl`, no new route |
+| `make eco4` | round 4 on round 3's layout: the drivers of nets with a pin over 320 ps swapped to SLVT (`flow/eco_slew_swap.tcl`, made by `flow/eco_vt_apply.tcl`); the 870 MHz revision's final layout |
+| `make eco-slew` | a slew round on the final layout (`flow/eco_slew.tcl`): split of the slow nets and a route of the changed nets only; not yet run through |
 | `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
 | `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml and the final checks; its hand-off views under build/views_900 |
 | `make views` | LEF abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
