@@ -55,7 +55,7 @@ signoff/pending.
 | RTL match, gate simulation | pass | pass | pass | sign-off, run 5 |
 | changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 5 |
 | scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | not run on the 900 MHz netlist | `scan-shift`, run 5 |
-| IR drop | 3% | 1.32% (9.24 mV) | pass | sign-off, run 5 |
+| IR drop | 3% | 1.32% (9.24 mV) | 1.36% (9.51 mV) | sign-off, run 5 |
 | power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 5 |
 | throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench |
@@ -70,8 +70,8 @@ the working tree, both recorded in runs/signoff.csv, and the final checks
 in the same targets. Function figures come from the same sign-off runs.
 `make views` and `make views-900` then wrote both revisions' hand-off
 views under build/.
-CI (`.ci/run` from a fresh clone of e38f560 with an empty HOME) passed in
-8.5 min.
+CI (`.ci/run` from a fresh clone of da1793d with an empty HOME) passed in
+7.5 min.
 
 Closed at 870 MHz: setup, hold, clock-pin slew, port-register window, DRC
 in the windows that the deck ran, LVS, equivalence, RTL match, gate
