@@ -22,9 +22,9 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 eco-slew \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 eco5 eco6 \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
-  check-final check-final-bad scan-shift picture
+  check-final check-final-bad scan-shift scan-shift-900 picture
 
 all: place
 
@@ -266,29 +266,49 @@ $(STAMPS)/eco4.$(ECO4_HASH): $(STAMPS)/eco3.$(ECO3_HASH)
 	$(ORFS_ECO4) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-# SLEW ROUND WITH A ROUTE
-# The slew round (flow/eco_slew.tcl) on the final layout, in the variant 'ecoslew': the pins still
-# over HONDO_ECO_SPLIT_SLEW are split behind buffers, and only the changed nets are routed again.
-# Not part of the final chain: its trial stopped in the detailed route (runs/r05_eco2.rst).
-ECOSLEW_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/ecoslew
-ECOSLEW_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/ecoslew
-ORFS_ECOSLEW = $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecoslew,$(ORFS))
-
-eco-slew: final
-	rm -rf $(ECOSLEW_RESULTS) $(ECOSLEW_LOGS)
-	mkdir -p $(ECOSLEW_LOGS)
-	$(call eco_copy,$(ECOSLEW_RESULTS),$(FINAL_RESULTS))
-	HONDO_ECO_ROUTE_TRIES=4 $(ORFS_ECOSLEW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
+# ECO ROUNDS 5 AND 6
+# The slew and hold round (flow/eco_slew.tcl) on round 4's layout, in the variant 'eco5', and
+# once more on round 5's, in 'eco6': the load pins still over HONDO_ECO_SPLIT_SLEW are split from
+# their nets behind buffers, the endpoints under the hold margin get delay cells, and only the
+# changed nets are routed, with every other net held as fixed wiring. The second round repairs
+# what the first one's route changed in the coupling of the nets beside it.
+ECO_ROUNDS_HASH := $(shell sed -n '/^\# ECO ROUNDS$$/,$$p' flow/config.mk | sha256sum | cut -c1-16)
+# $(1): variant; $(2): the results of the round before
+define eco_slew_round
+	rm -f $(STAMPS)/$(1).*
+	rm -rf $(FLOW_WORK)/results/asap7/hondo_pd/$(1) $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)
+	mkdir -p $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)
+	$(call eco_copy,$(FLOW_WORK)/results/asap7/hondo_pd/$(1),$(2))
+	$(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
-	grep -q '^ECO complete' $(ECOSLEW_LOGS)/6_0_eco.log
-	$(ORFS_ECOSLEW) do-6_final.sdc do-6_report do-gds
+	grep -q '^ECO complete' $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)/6_0_eco.log \
+	  | tee $(FLOW_WORK)/$(1).txt
+	$(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(ORFS)) do-6_final.sdc do-6_report do-gds
+endef
+
+ECO5_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco5
+ECO5_HASH := $(call hash,flow/eco_slew.tcl,$(ECO4_HASH) $(ECO_ROUNDS_HASH))
+$(call stamp_valid,eco5,$(ECO5_RESULTS)/6_final.gds)
+eco5: $(STAMPS)/eco5.$(ECO5_HASH)
+$(STAMPS)/eco5.$(ECO5_HASH): $(STAMPS)/eco4.$(ECO4_HASH)
+	$(call eco_slew_round,eco5,$(ECO4_RESULTS))
+	touch $@
+
+ECO6_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco6
+ECO6_HASH := $(call hash,flow/eco_slew.tcl,$(ECO5_HASH))
+$(call stamp_valid,eco6,$(ECO6_RESULTS)/6_final.gds)
+eco6: $(STAMPS)/eco6.$(ECO6_HASH)
+$(STAMPS)/eco6.$(ECO6_HASH): $(STAMPS)/eco5.$(ECO5_HASH)
+	$(call eco_slew_round,eco6,$(ECO5_RESULTS))
+	touch $@
 
 # FINAL LAYOUT OF THE 870 MHZ REVISION
 # The last round, which sign-off, the final checks, the views, the picture and the 900 MHz round
 # read.
-FINAL_RESULTS := $(ECO4_RESULTS)
-FINAL_HASH := $(ECO4_HASH)
-FINAL_STAMP := $(STAMPS)/eco4.$(ECO4_HASH)
+FINAL_RESULTS := $(ECO6_RESULTS)
+FINAL_HASH := $(ECO6_HASH)
+FINAL_STAMP := $(STAMPS)/eco6.$(ECO6_HASH)
 final: $(FINAL_STAMP)
 
 # 900 MHZ ROUND 1
@@ -386,7 +406,7 @@ signoff: final
 signoff-900: eco900
 	status=0; \
 	signoff run signoff/hondo_pd_900.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-final-900 || status=1; \
+	$(MAKE) --no-print-directory check-final-900 scan-shift-900 || status=1; \
 	exit $$status
 
 # FINAL LAYOUT CHECKS
@@ -446,6 +466,13 @@ scan_sim_line = rm -rf $(2) && \
 scan-shift: final $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
 	$(SCAN_CHAINS) | tee $(SCAN)/chains.log
 	$(call scan_sim,$(FINAL_RESULTS)/6_final.v,$(SCAN)/final)
+
+# The same on the first 900 MHz round's layout and netlist. The bench reads build/scan/chains.txt,
+# so this target and scan-shift run one after the other.
+scan-shift-900: eco900 $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
+	HONDO_ODB=$(ECO900_RESULTS)/6_final.odb HONDO_CHAINS=$(SCAN)/chains.txt $(OPENROAD) scripts/scan_chains.tcl \
+	  | tee $(SCAN)/chains_900.log
+	$(call scan_sim,$(ECO900_RESULTS)/6_final.v,$(SCAN)/final_900)
 
 # Each bad input breaks one thing in a copy of the final layout, and its check must fail on it.
 check-final-bad: final $(SCAN)/cells.v $(BUILD)/verify/icg_model.v $(SCAN)/icg_x4.v
