@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 eco5 eco6 \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift scan-shift-900 picture
 
@@ -302,6 +302,23 @@ eco6: $(STAMPS)/eco6.$(ECO6_HASH)
 $(STAMPS)/eco6.$(ECO6_HASH): $(STAMPS)/eco5.$(ECO5_HASH)
 	$(call eco_slew_round,eco6,$(ECO5_RESULTS))
 	touch $@
+
+# Bad inputs for the slew and hold round: on a copy of the final layout, in the variant
+# 'ecoslewbad', each case of flow/eco_slew_bad.tcl must stop the round on its check.
+ECOSLEW_BAD := $(FLOW_WORK)/results/asap7/hondo_pd/ecoslewbad
+ECOSLEW_BAD_LOG := $(FLOW_WORK)/logs/asap7/hondo_pd/ecoslewbad/6_0_eco.log
+eco-slew-bad: final
+	for case in no_report:FLW-0062 violation:FLW-0061 unwired:FLW-0051; do \
+	  rm -rf $(ECOSLEW_BAD) $(dir $(ECOSLEW_BAD_LOG)) && mkdir -p $(dir $(ECOSLEW_BAD_LOG)) && \
+	  $(call eco_copy,$(ECOSLEW_BAD),$(FINAL_RESULTS)) && \
+	  HONDO_ECO_BAD=$${case%%:*} HONDO_ECO_ROUND_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
+	    $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecoslewbad,$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew_bad.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 || true; \
+	  if grep -q '^ECO complete' $(ECOSLEW_BAD_LOG); then echo "$${case%%:*} passed, but must fail" >&2; exit 1; fi; \
+	  grep -q "$${case##*:}" $(ECOSLEW_BAD_LOG) || { echo "$${case%%:*} did not stop on $${case##*:}" >&2; exit 1; }; \
+	  echo "$${case%%:*}: stopped on $${case##*:}, as it must"; \
+	  cp $(ECOSLEW_BAD_LOG) $(FLOW_WORK)/eco_slew_bad_$${case%%:*}.log; \
+	done
 
 # FINAL LAYOUT OF THE 870 MHZ REVISION
 # The last round, which sign-off, the final checks, the views, the picture and the 900 MHz round

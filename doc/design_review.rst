@@ -151,7 +151,8 @@ the named test or run has passed.
        (M6.W.2); the ECO stage builds them again with at most four rows of
        cuts (``flow/eco_pdn.tcl``). On run 4's layout, with that grid,
        sign-off drc found no marker in the 50 windows that it ran, and ir
-       read 1.28% (8.99 mV).
+       read 1.28% (8.99 mV); on run 6's, 1.32% (9.23 mV) at 870 MHz and
+       1.36% (9.50 mV) at 900 MHz.
    * - DR-10
      - At 0.09 to 0.11 um\ :sup:`2` a cell, the 52% outline is 112 to
        115 um tall, while bands of 36, 67.2 and 12 um with halos need
@@ -194,7 +195,7 @@ the named test or run has passed.
      - minor
      - The 870 MHz tree is built to 55 ps of the mean.
      - Own skew script on the 870 MHz layout, judged at both periods.
-     - Run on the routed layouts. Run 2 failed at +80.4 ps (WC), on L2 stage A behind a long gate leaf. Run 3, with gate leaves of at most 20 um, passed at +51.7 ps (WC) and +41.0 ps (FF), inside 55 ps and 5% of both periods (runs/r03_route.rst). On run 5's 870 MHz layout +37.3 ps (WC) and +25.3 ps (FF), and the 900 MHz round, whose swaps leave the tree as it is, passed the same check with its 1,111 ps SDC (runs/r05_eco2.rst).
+     - Run on the routed layouts. Run 2 failed at +80.4 ps (WC), on L2 stage A behind a long gate leaf. Run 3, with gate leaves of at most 20 um, passed at +51.7 ps (WC) and +41.0 ps (FF), inside 55 ps and 5% of both periods (runs/r03_route.rst). On run 5's 870 MHz layout +37.3 ps (WC) and +25.3 ps (FF), and the 900 MHz round, whose swaps leave the tree as it is, passed the same check with its 1,111 ps SDC (runs/r05_eco2.rst). On run 6's layouts, after rounds 5 and 6 added 34 cells without moving the others, +37.3 ps (WC) and +25.2 ps (FF) at both periods (runs/r06_eco5.rst).
    * - R2-1
      - A ``SCREEN`` write waits behind a stopped engine and ``rst_reg_n``
        pulses. The ``clk_reg`` address and data registers follow the pins
@@ -240,4 +241,4 @@ the named test or run has passed.
 Bench runs are named by their plusargs. The bench results are those of
 the signoff bench at commit 732e22c. ``make formal``, ``make sim-depths``
 and ``make xcheck`` were run at commit 96c02c1. Sign-off timing, power and IR
-were recorded on run 5's layouts (runs/signoff.csv, runs/r05_eco2.rst).
+were recorded on run 6's layouts (runs/signoff.csv, runs/r06_eco5.rst).

@@ -74,3 +74,14 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0
      - 0 router markers; sign-off DRC clean in 50 of 247 windows
      - 58.2%
+   * - 6
+     - r06_eco5.rst
+     - GDS and full sign-off at 870 MHz (ECO rounds 5 and 6: 16 slow nets split, 18 hold cells,
+       only the changed nets routed with the others held): SIGNOFF PASS; the 900 MHz round (two
+       swaps): SIGNOFF OPEN on the limit's setup uncertainty
+     - +15.8 ps (sign-off); +7.2 ps at 1,111 ps
+     - 0
+     - +5.6 ps (sign-off)
+     - 0 (round 2's global route)
+     - 0 router markers; sign-off DRC clean in 50 of 247 windows
+     - 58.2%

@@ -12,93 +12,90 @@ two cycles. The block is one flat level in ASAP7, about 48,000 cells and
 twelve `fakeregfile_128x64` SRAMs, built for 870 MHz with a 900 MHz timing
 ECO to follow.
 
-![run 5, the wires of the 870 MHz revision's final layout](runs/r05_eco2.png)
+![run 6, the 870 MHz revision's final layout](runs/r06_eco5.png)
 
 ## Status
 
-The design is **not signed off** at either clock. The RTL is frozen at
-commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x 122.6 um).
+The **870 MHz** revision is **signed off**: `make signoff SIGNOFF_ARGS=--record`
+on the layout of the variant `eco6` gives **SIGNOFF PASS hondo_pd** (28
+groups pass), and the project's own final checks and the scan shift pass.
+The **900 MHz** revision is **not signed off**: its sign-off is **SIGNOFF
+OPEN** on one item, the setup uncertainty, where the limits file asks
+34.5 ps at any period and the requirements 3% of it (33.3 ps at 1.111 ns;
+33.4 ps in the SDC). The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6,
+outline 183.6 x 122.6 um).
 
-- **870 MHz** (signoff/hondo_pd.toml, layout of the variant `eco4`):
-  `make signoff SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 27 groups
-  pass and the one miss, slew, is pending: 1 pin over 320 ps at SS
-  (335 ps), none at TT or FF. Setup +16.0 ps, hold +4.0 ps, DRC
-  clean in the windows that the deck ran, LVS, equivalence and the rest
-  pass, and the project's own checks and the scan shift pass.
-- **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, one round of
-  two threshold-voltage swaps on the 870 MHz layout): `make signoff-900
-  SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 27 groups pass, [frozen]
-  among them; open are the same slow pin and the setup uncertainty,
-  where the limits file asks 34.5 ps at any period and the requirements
-  3% of it (33.3 ps at 1.111 ns; 33.4 ps in the SDC). Setup +7.2 ps at
-  1,111 ps, hold +4.0 ps.
+- **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): setup +15.8 ps,
+  hold +5.6 ps, no pin over the 320 ps slew limit at any corner, DRC clean
+  in the windows that the deck ran, LVS, equivalence and the rest pass.
+- **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, two
+  threshold-voltage swaps on the 870 MHz layout): `make signoff-900
+  SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 28 groups pass, [frozen]
+  among them, and the uncertainty stands in signoff/pending. Setup +7.2 ps
+  at 1,111 ps, hold +5.6 ps, and the final checks and the scan shift on
+  its netlist pass.
 
 The layout is the placed and routed design of run 3 (commit 7b62f25's
-flow) taken through five ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst):
-round 1 repair and a full new route; round 2 a split of the slow nets and a
-full new route; round 3 one threshold-voltage swap at 1,149 ps for setup;
-round 4 three swaps of slow nets' drivers; the 900 MHz round two more
-swaps at 1,111 ps. Every known miss stands in
-signoff/pending.
+flow) taken through seven ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst,
+runs/r06_eco5.rst): round 1 repair and a full new route; round 2 a split of
+the slow nets and a full new route; round 3 one threshold-voltage swap at
+1,149 ps for setup; round 4 three swaps of slow nets' drivers; rounds 5 and
+6 split the last slow nets and repair hold with a route of the changed nets
+only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
+900 MHz round two more swaps at 1,111 ps.
 
-| target | limit | 870 MHz (`eco4`) | 900 MHz (`eco900`) | source |
+| target | limit | 870 MHz (`eco6`) | 900 MHz (`eco900`) | source |
 |---|---|---|---|---|
-| `clk_core` setup at SS, `func` | slack >= 0 | +16.0 ps at 1,149 ps | +7.2 ps at 1,111 ps | sign-off, run 5 |
-| hold, worst corner | slack >= 0 | +4.0 ps | +4.0 ps | sign-off, run 5 |
-| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.3 ps (FF) | the same tree | `check-final`, run 5 |
-| clock-pin slew at TT | 60 ps | met (sign-off clocks) | met | sign-off, run 5 |
-| slew | 320 ps | 1 pin over at SS, 335 ps; none at TT or FF (run 4: 32, worst 449 ps) | the same pin | sign-off, run 5 |
-| detailed route | no violations | 0 | the same wires | run 5 |
-| global route overflow | none | 0 on every layer (33.1% used) | the same wires | run 5 |
-| DRC | none | clean in 50 of 247 windows | clean in 50 of 247 windows | sign-off, run 5 |
-| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 5 |
-| RTL match, gate simulation | pass | pass | pass | sign-off, run 5 |
-| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 5 |
-| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | not run on the 900 MHz netlist | `scan-shift`, run 5 |
-| IR drop | 3% | 1.32% (9.24 mV) | 1.36% (9.51 mV) | sign-off, run 5 |
-| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 5 |
+| `clk_core` setup at SS, `func` | slack >= 0 | +15.8 ps at 1,149 ps | +7.2 ps at 1,111 ps | sign-off, run 6 |
+| hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 6 |
+| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 6 |
+| clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 6 |
+| slew | 320 ps | no pin over at any corner (run 5: 1 pin, 335 ps at SS) | none over | sign-off, run 6 |
+| detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 and 6) | the same wires | runs 5 and 6 |
+| global route overflow | none | 0 on every layer (33.1% used), round 2 | the same wires | run 5 |
+| DRC | none | clean in 50 of 247 windows | clean in 50 of 247 windows | sign-off, run 6 |
+| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 6 |
+| RTL match, gate simulation | pass | pass | pass | sign-off, run 6 |
+| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 6 |
+| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 6 |
+| IR drop | 3% | 1.32% (9.23 mV) | 1.36% (9.50 mV) | sign-off, run 6 |
+| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 6 |
 | throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench |
 | coverage | 90% of lines and branches | 100% and 100% | | sign-off |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | | sign-off |
 | cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count (run 4) | | sign-off |
-| SLVT share | 28% of cells | 7.3% (4,324 of 59,468) | 7.3% (4,326) | `check-final`, run 5 |
+| SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 6 |
 
-Figures come from run 5 (runs/r05_eco2.rst): the 870 MHz and 900 MHz
-sign-offs at commit 2b3b8e8 with round 4's changes (the next commit) in
-the working tree, both recorded in runs/signoff.csv, and the final checks
-in the same targets. Function figures come from the same sign-off runs.
-`make views` and `make views-900` then wrote both revisions' hand-off
-views under build/.
+Figures come from run 6 (runs/r06_eco5.rst): the 870 MHz and 900 MHz
+sign-offs of commit f955b09's layouts, with the two stale slew rows taken
+out of signoff/pending (the commit that adds runs/r06_eco5.rst), both recorded in
+runs/signoff.csv, and the final checks and scan shifts on the same
+layouts. Function figures come from the same sign-off runs.
 CI (`.ci/run` from a fresh clone of da1793d with an empty HOME) passed in
 7.5 min.
 
-Closed at 870 MHz: setup, hold, clock-pin slew, port-register window, DRC
-in the windows that the deck ran, LVS, equivalence, RTL match, gate
-simulation, power, IR, structure, crossings, routing, parasitics, the
-bench, coverage, mutants and the scan shift. The stall loop is proved
-free of overflow at `WB_DEPTH` 2 and 6 and in order on two engine
-columns, and the register bridge is proved against resets of either side.
+Closed at 870 MHz: every sign-off group, and the project's own checks
+(SLVT share, utilization, port-register window) and the scan shift. The
+stall loop is proved free of overflow at `WB_DEPTH` 2 and 6 and in order
+on two engine columns, and the register bridge is proved against resets
+of either side.
 
 Open:
 
-- Slew at 870 and 900 MHz: one pin over 320 ps at SS,
-  `l2_pipe.data_group[1].stage_b_data[9]` D at 335 ps, at the far end of
-  a long net from `place9620`. Round 2's full route left three such pins
-  (they were under the 280 ps split threshold on run 4's wires); round 4
-  swapped their drivers to SLVT, which brought two under the limit and
-  this one from 351 ps. It needs a buffer. A slew round that routes only
-  the changed nets (`flow/eco_slew.tcl`, `make eco-slew`) stopped in a
-  trial with `DRT-1231` on an untouched pin, and its retry then failed on
-  a name-escaping bug that is now fixed; it has not run since.
 - 900 MHz: the limits file asks at least 34.5 ps of setup uncertainty at
   any period, where the requirements give 3% of the period (33.3 ps at
-  1.111 ns); listed in signoff/pending.
+  1.111 ns); listed in signoff/pending. With 34.5 ps the setup slack would
+  be 1.1 ps less, still positive, but the SDC follows the requirements.
 - `make check-final-bad`: every case fails as it must except the listed
   miss `cell_bloat` (3,000 buffers reach 64.4% utilization, under 70%), so
   the target ends in an error by design.
 - The limits file plans 100,000 cells where the requirements give about
   50,000; sign-off's size group passes with that figure as a note.
+- Three hold endpoints stay under the ECO's own 8 ps margin (worst +5.6 ps
+  at sign-off); sign-off's limit is 0.
+- The hand-off views (`make views`, `make views-900`) are written from the
+  final layouts under build/, which is not committed.
 
 ## Tools
 
@@ -127,10 +124,11 @@ Other targets:
 | `make eco` | one scripted round of repair on the routed database (`flow/eco.tcl`), with the supply via stacks built again, then the final report and GDS of the variant `eco` |
 | `make eco2` | round 2 on round 1's layout (`flow/eco_round.tcl`): the slow nets split, repair, a full route, final report and GDS of the variant `eco2`; `make eco2-trial` stops it before the route |
 | `make eco3` | round 3 on round 2's layout: threshold-voltage swaps at 1,149 ps, chosen by `flow/eco_vt.tcl` and made by `flow/eco_vt_apply.tcl`, no new route |
-| `make eco4` | round 4 on round 3's layout: the drivers of nets with a pin over 320 ps swapped to SLVT (`flow/eco_slew_swap.tcl`, made by `flow/eco_vt_apply.tcl`); the 870 MHz revision's final layout |
-| `make eco-slew` | a slew round on the final layout (`flow/eco_slew.tcl`): split of the slow nets and a route of the changed nets only; not yet run through |
+| `make eco4` | round 4 on round 3's layout: the drivers of nets with a pin over 320 ps swapped to SLVT (`flow/eco_slew_swap.tcl`, made by `flow/eco_vt_apply.tcl`) |
+| `make eco5`, `eco6` | rounds 5 and 6 (`flow/eco_slew.tcl`): nets with a pin over 280 ps split behind buffers, hold repair, and a route of the changed nets only, with every other net held as fixed wiring; round 6 is the 870 MHz revision's final layout |
+| `make eco-slew-bad` | the slew and hold round's three checks (missing or non-empty violation report, a net left without wires) on bad inputs (`flow/eco_slew_bad.tcl`), each of which must stop it |
 | `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
-| `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml and the final checks; its hand-off views under build/views_900 |
+| `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml, the final checks and the scan shift (`scan-shift-900`); its hand-off views under build/views_900 |
 | `make views` | LEF abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
 | `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
