@@ -152,7 +152,7 @@ Bad inputs for the round
 ------------------------
 
 ``make eco-slew-bad`` ran the round on copies of round 6's layout, in the variant ``ecoslewbad``,
-with each case of ``flow/eco_slew_bad.tcl`` (08:17 to about 08:45 UTC, eight threads). Each
+with each case of ``flow/eco_slew_bad.tcl`` (08:17 to 08:22 UTC, eight threads). Each
 stopped on its check, and none printed ``ECO complete``::
 
     [ERROR FLW-0062] the detailed router wrote no violation report
