@@ -148,6 +148,18 @@ netlist: SLVT 4,326 of 59,502 cells (7.3%), port registers within +37.3 ps (WC) 
 with the 1,111 ps SDC, and the same ``SCAN PASS`` line; this is the first scan shift on a
 900 MHz netlist.
 
+Release run
+-----------
+
+``signoff run signoff/hondo_pd.toml --release -j 7 --out build/signoff/release`` at commit
+37114fd, from 08:38 UTC beside ``make views views-900``, without ``--record``, so that its
+figures were compared with runs/signoff.csv::
+
+    SIGNOFF PASS hondo_pd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` and ``make views-900`` wrote both revisions' LEF, Liberty at SS and FF, netlist,
+SDC, GDS and SPEF under build/views and build/views_900 in the same window.
+
 Bad inputs for the round
 ------------------------
 

@@ -19,6 +19,9 @@ ECO to follow.
 The **870 MHz** revision is **signed off**: `make signoff SIGNOFF_ARGS=--record`
 on the layout of the variant `eco6` gives **SIGNOFF PASS hondo_pd** (28
 groups pass), and the project's own final checks and the scan shift pass.
+With the release bars, `signoff run signoff/hondo_pd.toml --release` also
+gives **SIGNOFF PASS** (29 groups, the record's figures within 2% of
+runs/signoff.csv).
 The **900 MHz** revision is **not signed off**: its sign-off is **SIGNOFF
 OPEN** on one item, the setup uncertainty, where the limits file asks
 34.5 ps at any period and the requirements 3% of it (33.3 ps at 1.111 ns;
@@ -72,8 +75,8 @@ sign-offs of commit f955b09's layouts, with the two stale slew rows taken
 out of signoff/pending (the commit that adds runs/r06_eco5.rst), both recorded in
 runs/signoff.csv, and the final checks and scan shifts on the same
 layouts. Function figures come from the same sign-off runs.
-CI (`.ci/run` from a fresh clone of da1793d with an empty HOME) passed in
-7.5 min.
+CI (`.ci/run` from a fresh clone of 37114fd with an empty HOME) passed in
+7.3 min.
 
 Closed at 870 MHz: every sign-off group, and the project's own checks
 (SLVT share, utilization, port-register window) and the scan shift. The
