@@ -99,6 +99,12 @@ Open:
   at sign-off); sign-off's limit is 0.
 - The hand-off views (`make views`, `make views-900`) are written from the
   final layouts under build/, which is not committed.
+- `make signoff` from an empty build/ has not run in one piece: it takes
+  three full detailed routes of about 100 minutes each on eight threads
+  (the base flow, rounds 1 and 2). Every stage under build/ that these
+  figures come from was made from the committed content of its inputs
+  (its stage hash matches at commit 0607567), stage by stage over runs 3
+  to 6.
 
 ## Tools
 
