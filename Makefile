@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift scan-shift-900 picture
 
@@ -391,6 +391,16 @@ views: final
 	grep -q "^views: WC written" $(VIEWS)/WC.log
 	grep -q "^views: BC written" $(VIEWS)/BC.log
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
+
+# Bad input for the views: the WC session with the SDC's driving cells kept must stop on its check.
+VIEWS_BAD := $(BUILD)/views_bad
+views-bad: final
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@if HONDO_CORNER=WC HONDO_VIEWS_DRIVER=keep HONDO_ODB=$(FINAL_RESULTS)/6_final.odb \
+	  HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS_BAD) \
+	  $(OPENROAD) flow/views.tcl > $(VIEWS_BAD)/WC.log 2>&1; then \
+	  echo "views with the driving cells kept completed, but must stop" >&2; exit 1; fi
+	grep '^views: FAIL .* set_driving_cell commands left on the inputs' $(VIEWS_BAD)/WC.log
 
 # The same views of the first 900 MHz round, with the SDC that the round loaded (1,111 ps).
 VIEWS_900 := $(BUILD)/views_900

@@ -121,7 +121,7 @@ the named test or run has passed.
      - ``signoff run --only timing`` in ``func`` at SS and FF, with the port,
        crossing and constrained checks. Bench accesses at random clock
        phases in ``+test=random`` and ``+test=regreset``.
-     - Fixed in RTL and constraints. At the global route of run 2 the crossings meet their 1.0 ns bound by more than 730 ps. The sign-off timing check has not run.
+     - Fixed in RTL and constraints. At the global route of run 2 the crossings meet their 1.0 ns bound by more than 730 ps. Run 6's sign-off (``eco6``): the timing group passes in ``func`` at SS, TT and FF with the crossings' bounds among its paths, the constrained group finds every path between the clocks timed or bounded, and the crossings group lists all 67 crossings.
    * - DR-8
      - The SRAM read lands two cycles after its enable. With a registered
        read enable and two skid entries, reads go c0, c1, skip, c3, c4,

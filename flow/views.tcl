@@ -4,8 +4,12 @@
 # database, the functional constraints and the extracted parasitics, and writes the Liberty timing
 # view of that corner. The WC session also writes the LEF abstract, the netlist and the SDC.
 #
-# The inputs' driving cell is taken off before the timing view is written: write_timing_model
-# would count it into every arc, and the top sets its own drivers.
+# The inputs' driving cell is left out of the timing view: write_timing_model would count it into
+# every arc (the clock port's too), and the top sets its own drivers. 'set_drive 0' does not take
+# a driving cell off in OpenSTA (the port keeps the cell's slew), so the session reads the SDC with
+# set_driving_cell made a no-op, and then stops if any input still has a driver: the SDC that it
+# writes (the hand-off SDC in the WC session, a scratch copy in the BC session) must name none.
+# HONDO_VIEWS_DRIVER=keep reads the SDC as it is, the bad input on which the check must stop.
 set corner $::env(HONDO_CORNER)
 set flavor [dict get {WC SS BC FF} $corner]
 set out $::env(HONDO_VIEWS)
@@ -17,9 +21,28 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(HONDO_ODB)
 read_spef $::env(HONDO_SPEF)
 set ::clock_tree_built 1
+set keep_driver [expr {[info exists ::env(HONDO_VIEWS_DRIVER)] && $::env(HONDO_VIEWS_DRIVER) eq "keep"}]
+if {!$keep_driver} {
+  rename set_driving_cell views_set_driving_cell
+  proc set_driving_cell {args} {}
+}
 read_sdc $::env(HONDO_SDC)
+if {!$keep_driver} {
+  rename set_driving_cell {}
+  rename views_set_driving_cell set_driving_cell
+}
 set_propagated_clock [all_clocks]
-set_drive 0 [all_inputs]
+set scratch_sdc [file join $out views_$corner.check.sdc]
+write_sdc $scratch_sdc
+set fh [open $scratch_sdc]
+set drivers [regexp -all -line {^set_driving_cell } [read $fh]]
+close $fh
+file delete $scratch_sdc
+if {$drivers > 0} {
+  puts "views: FAIL $drivers set_driving_cell commands left on the inputs"
+  exit 1
+}
+puts "views: no driving cell on the inputs"
 report_worst_slack -max
 report_worst_slack -min
 

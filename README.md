@@ -98,7 +98,12 @@ Open:
 - Three hold endpoints stay under the ECO's own 8 ps margin (worst +5.6 ps
   at sign-off); sign-off's limit is 0.
 - The hand-off views (`make views`, `make views-900`) are written from the
-  final layouts under build/, which is not committed.
+  final layouts under build/, which is not committed. Since the commit
+  that adds `make views-bad` they leave out the SDC's input driving
+  cell, which `set_drive 0` had not taken off: in the FF view of `eco6`
+  the clock-to-output arcs of `eng0_valid` are 15.9 ps shorter and the
+  minimum clock-tree path of `clk_core` is 109.7 ps where it was 124.8 ps.
+  No top-level integration has read the views.
 - `make signoff` from an empty build/ has not run in one piece: it takes
   three full detailed routes of about 100 minutes each on eight threads
   (the base flow, rounds 1 and 2). Every stage under build/ that these
@@ -138,7 +143,8 @@ Other targets:
 | `make eco-slew-bad` | the slew and hold round's three checks (missing or non-empty violation report, a net left without wires) on bad inputs (`flow/eco_slew_bad.tcl`), each of which must stop it |
 | `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
 | `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml, the final checks and the scan shift (`scan-shift-900`); its hand-off views under build/views_900 |
-| `make views` | LEF abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
+| `make views` | LEF abstract, Liberty at SS and FF (one corner a session, without the SDC's driving cells on the inputs), netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
+| `make views-bad` | the views' driving-cell check on a bad input (the SDC's drivers kept), which must stop it |
 | `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
 | `make report-placed` | worst paths after global placement |
