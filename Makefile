@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift scan-shift-900 picture
 
@@ -435,6 +435,29 @@ signoff-900: eco900
 	signoff run signoff/hondo_pd_900.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-final-900 scan-shift-900 || status=1; \
 	exit $$status
+
+# DRC OVER MORE OF THE DIE
+# Sign-off's deck runs on 50 windows of about 10 um, a fifth of the die, and --seed draws another 50.
+# Each seed here is such a run on the final GDS, with its own folder; drc-coverage measures the
+# share of the die's area that the plain sign-off run and the seeds have checked together
+# (scripts/drc_coverage.py), and stops if any of them did not pass. Two seeds at a time on three
+# cores each: make -j2 drc-coverage.
+DRC_SEEDS := $(shell seq 1 20)
+DRC_SEED_REPORTS := $(foreach s,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(s)/report.json)
+$(BUILD)/signoff/drc_seed%/report.json: $(FINAL_STAMP)
+	signoff run signoff/hondo_pd.toml --only drc --seed $* -j 3 --out $(BUILD)/signoff/drc_seed$* \
+	  > $(FLOW_WORK)/drc_seed$*.log 2>&1 || { tail -5 $(FLOW_WORK)/drc_seed$*.log; exit 1; }
+	tail -2 $(FLOW_WORK)/drc_seed$*.log
+
+drc-coverage: $(DRC_SEED_REPORTS)
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(FINAL_RESULTS)/6_final.gds $(BUILD)/signoff/hondo_pd \
+	  $(dir $(DRC_SEED_REPORTS)) \
+	  | tee $(FLOW_WORK)/drc_coverage.txt
+
+# Bad input for the tally: a report whose drc group failed (tests/cases/drc_not_passed) must stop it.
+drc-coverage-bad: final
+	@if $${PYTHON_EXE:-python3} scripts/drc_coverage.py $(FINAL_RESULTS)/6_final.gds tests/cases/drc_not_passed; then \
+	  echo "drc_coverage on a failed drc report completed, but must stop" >&2; exit 1; fi
 
 # FINAL LAYOUT CHECKS
 # SLVT share, utilization, and port-register skew against the tree's 55 ps and 5% of both periods,
