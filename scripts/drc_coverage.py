@@ -1,19 +1,3 @@
-"""DRC WINDOW COVERAGE
-
-Measures how much of the die the sign-off DRC runs in the given folders checked together. Sign-off's
-deck runs on a sample of windows of about 10 um (50 on this die), and --seed draws another sample;
-this tally says how much of the die's area the draws that were run have seen. It judges nothing: the
-markers and the verdict are each run's own report.json.
-
-A window's extent is the bounding box of the cells that its GDS holds (their boundary layer, 100/0);
-windows of different draws overlap, so the area is that of their union, against the die's box
-(235/0), and against the rows: the merged boundaries of every cell of the final GDS, fill included,
-which leave out the SRAMs (black boxes without layout) and the die's margin. A folder without windows,
-a window file that cannot be read or has no cells, a final GDS without cells, or a report whose drc
-group did not run or did not pass stops the tally with an error.
-
-usage: $PYTHON_EXE scripts/drc_coverage.py FINAL_GDS FOLDER...
-"""
 import glob
 import json
 import os
@@ -21,7 +5,13 @@ import sys
 
 import klayout.db as db
 
-DBU = 0.001  # um, the GDS's unit
+DBU = 0.001  # um, this script's grid
+USAGE = "usage: drc_coverage.py FINAL_GDS FOLDER..."
+
+
+# WINDOWS
+# A window's extent is the box of the cells that its GDS holds (layer 100/0). Windows of different
+# draws overlap, so the area counted is that of their union.
 
 
 def window_box(path):
@@ -42,6 +32,9 @@ def to_box(dbox):
     return db.Box(round(dbox.left / DBU), round(dbox.bottom / DBU), round(dbox.right / DBU), round(dbox.top / DBU))
 
 
+# ROWS
+# The merged boundaries of every cell of the final GDS, fill included. They leave out the SRAMs,
+# which are black boxes without layout, and the die's margin.
 def rows_region(path):
     layout = db.Layout()
     layout.read(path)
@@ -60,7 +53,7 @@ def rows_region(path):
 
 def main():
     if len(sys.argv) < 3:
-        raise SystemExit(__doc__)
+        raise SystemExit(USAGE)
     rows = rows_region(sys.argv[1])
     union = db.Region()
     die = None
