@@ -31,7 +31,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=throughput", "+test=random +seed=1", "+test=small +seed=2",
-                 "+test=binning", "+test=fill", "+test=skew", "+test=setup", "+test=regreset", "+test=coreset"]
+                 "+test=binning", "+test=fill", "+test=skew", "+test=setup", "+test=regreset", "+test=coreset",
+                 "+test=capacity", "+test=regwait"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hondo_pd_model.sv",

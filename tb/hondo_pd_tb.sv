@@ -9,6 +9,10 @@ module hondo_pd_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int TILE = 8192;
   localparam int EDGE_SKEWS [5] = '{0, 2, 5, 10, 64};
+  localparam int WB_DEPTH = 6;          // depth of the frozen RTL
+  localparam int CAPACITY = 128 + WB_DEPTH + 3;
+  localparam int RELEASE_STEPS = 14;
+  localparam int FALLBACK_SKEW = 8;
 
   typedef struct packed {
     logic [127:0] data;
@@ -352,6 +356,7 @@ module hondo_pd_tb;
   // REGISTER PORT STATE
   host_state_t     host_state;
   bit              host_abort;
+  bit              reset_moves_pins;  // a port reset also drives new reg_write, reg_addr and reg_wdata
   bit              reg_hold;          // no access may start
   int              reg_low_edges;
   int              reg_high_edges;
@@ -1240,6 +1245,14 @@ module hondo_pd_tb;
     end
   endtask
 
+  function automatic logic [5:0] other_setup_addr(logic [5:0] addr);
+    logic [5:0] picked;
+    do
+      picked = 6'(random_range(ADDR_SCREEN, ADDR_SKEW));
+    while (picked == addr);
+    return picked;
+  endfunction
+
   task automatic fall_reg_pin();
     rst_reg_n = 1'b0;
     reg_hold = 1'b1;
@@ -1248,6 +1261,13 @@ module hondo_pd_tb;
       access_abort();
     host_state = HOST_IDLE;
     reg_req = 1'b0;
+
+    // the pins are free once reg_req is low
+    if (reset_moves_pins) begin
+      reg_write = random32() % 2 == 0;
+      reg_addr = chance(80) ? other_setup_addr(reg_addr) : 6'(random32());
+      reg_wdata = random32();
+    end
   endtask
 
   task automatic reset_pulse(bit core, bit register, real length);
@@ -2227,6 +2247,198 @@ module hondo_pd_tb;
     settle_and_check();
   endtask
 
+  // Engine e stops at CAPACITY - 4 records, the most that leave its room flag clear, and then
+  // gets back-to-back doubles. Two of them enter before the flag acts, so it ends exactly full.
+  // The first two records go alone, so that the third has to find the last skid entry later.
+  task automatic fill_to_capacity(int e);
+    int level;
+    next_id = random32();
+    ready_mode[e] = READY_STOP;
+    push_pair(engine_slot(e), empty_slot());
+    push_pair(empty_slot(), engine_slot(e));
+    wait_input_empty();
+    core_cycles(20);
+    for (int i = 2; i < CAPACITY - 4; i++)
+      if (i % 2 == 0)
+        push_pair(engine_slot(e), engine_slot((e + 1 + i % 5) % 6));
+      else
+        push_pair(engine_slot((e + 1 + i % 5) % 6), engine_slot(e));
+    wait_taken_or_stalled(100);
+    core_cycles(20);
+    level = queue_size(outcome_first(), e);
+    if (level != CAPACITY - 4)
+      fail($sformatf("engine %0d stopped took %0d records before the doubles, expected %0d", e, level, CAPACITY - 4));
+
+    for (int i = 0; i < 12; i++)
+      push_pair(engine_slot(e), engine_slot(e));
+    wait_taken_or_stalled(100);
+
+    // IN, B1, B2 and B3 hold a double each behind the stall
+    level = queue_size(outcome_first(), e) - 8;
+    $display("engine %0d stopped: %0d records after the doubles", e, level);
+    if (level != CAPACITY)
+      fail($sformatf("engine %0d stopped holds %0d records after the doubles, capacity %0d", e, level, CAPACITY));
+    ready_mode[e] = READY_ALWAYS;
+    drain(3000);
+  endtask
+
+  // Engine e is the slowest, holding record h, and takes it in a single cycle just after h + 1
+  // has entered its write buffer, so its position falls back to h + 1 for a cycle or two. A
+  // train of pairs for the other engines meets the skew limit at that time, and its last pair
+  // follows after a gap in some rounds, which keeps it out of the pending count.
+  task automatic position_fallback(int e, int pairs, int gap, int offset, bit lone);
+    int other [5];
+    int count;
+    longint unsigned start;
+    longint unsigned taken_before;
+    next_id = random32();
+    count = 0;
+    for (int f = 0; f < 6; f++)
+      if (f != e)
+        other[count++] = f;
+
+    // the head number h lands where h + 1 has bit 7 clear
+    start = outcome_next[outcome_first()] % 256;
+    if (start > 100) begin
+      for (longint unsigned n = start; n < 256; n += 2)
+        push_pair(engine_slot(other[n % 5]), engine_slot(other[(n + 1) % 5]));
+      wait_input_empty();
+      core_cycles(10);
+    end
+
+    ready_mode[e] = READY_STOP;
+    push_pair(engine_slot(e), empty_slot());
+    wait_input_empty();
+    core_cycles(20);
+
+    taken_before = prims_taken_total;
+    push_pair(engine_slot(e), lone ? empty_slot() : engine_slot(other[0]));
+    for (int i = 0; i < pairs; i++)
+      push_pair(engine_slot(other[(i + 1) % 5]), engine_slot(other[(i + 2) % 5]));
+    repeat (gap)
+      push_pair(empty_slot(), empty_slot());
+    push_pair(engine_slot(other[3]), engine_slot(other[4]));
+    while (prims_taken_total == taken_before)
+      @(negedge clk_core);
+    core_cycles(offset);
+    ready_mode[e] = READY_ALWAYS;
+    core_cycles(1);
+    ready_mode[e] = READY_STOP;
+    wait_taken_or_stalled(30);
+    core_cycles(20);
+    drain(1000);
+  endtask
+
+  task automatic test_capacity();
+    int rate;
+    int codes [$];
+    start_run();
+    l2_on = 1'b1;
+    l2_percent = 50;
+
+    // every engine filled to its capacity, with the skew throttle out of the way
+    reg_do(1'b1, ADDR_SKEW, 32'h3FFF, ACK_BOUND);
+    for (int e = 0; e < 6; e++)
+      fill_to_capacity(e);
+
+    // Doubles alternating between two engines give each one record per cycle. Its write buffer
+    // then holds at most one record and no flag rises, so the input takes a pair every cycle.
+    reg_do(1'b1, ADDR_SKEW, SKEW_RESET, ACK_BOUND);
+    for (int a = 0; a < 6; a += 2) begin
+      next_id = random32();
+      codes = '{a, a, a + 1, a + 1};
+      set_pattern(codes);
+      core_cycles(100);
+      measure_window(600, rate);
+      $display("doubles for engines %0d and %0d: %0d primitives per 1000 cycles", a, a + 1, rate);
+      if (rate < 2000)
+        fail($sformatf("doubles for engines %0d and %0d took %0d primitives per 1000 cycles, expected 2000",
+                       a, a + 1, rate));
+      drain(1000);
+    end
+
+    // position fall-back of the slowest engine
+    reg_do(1'b1, ADDR_SKEW, 32'(FALLBACK_SKEW), ACK_BOUND);
+    for (int e = 0; e < 6; e++)
+      for (int pairs = 2; pairs <= 3; pairs++)
+        for (int gap = 0; gap <= 1; gap++)
+          for (int offset = 4; offset <= 5; offset++)
+            for (int lone = 0; lone < 2; lone++)
+              position_fallback(e, pairs, gap, offset, lone);
+    settle_and_check();
+  endtask
+
+  // A setup write waits behind the skew stall of a stopped engine when rst_reg_n falls. The
+  // engine is released at a different cycle in each round, so that in some round the write is
+  // applied just as the port pins, free again after reg_req fell, carry another access.
+  task automatic test_reg_wait();
+    int other [5];
+    start_run();
+    l2_on = 1'b1;
+    l2_percent = 30;
+    reg_do(1'b1, ADDR_SKEW, 32'd4, ACK_BOUND);
+    for (int i = 0; i < 2 * RELEASE_STEPS; i++) begin
+      logic [31:0] value;
+      logic [5:0] addr;
+      int engine;
+      int count;
+      int step;
+      engine = i % 6;
+      step = i % RELEASE_STEPS;
+      count = 0;
+      for (int f = 0; f < 6; f++)
+        if (f != engine)
+          other[count++] = f;
+      if (i < RELEASE_STEPS) begin
+        addr = ADDR_SCREEN;
+        value = random_screen(1'b0);
+      end else begin
+        addr = ADDR_MAP;
+        value = random_map();
+      end
+      next_id = random32();
+
+      // engine stopped with one record, the others up to the skew limit
+      ready_mode[engine] = READY_STOP;
+      push_pair(engine_slot(engine), empty_slot());
+      core_cycles(12);
+      set_pattern('{other[0], other[1], other[2], other[3], other[4], other[0]});
+      wait_stalled(20);
+
+      reset_moves_pins = 1'b1;
+      fork
+        reg_do(1'b1, addr, value, 0);
+        begin
+          wait (host_state == HOST_REQUEST);
+          #(REG_PERIOD * 2 + real'(random_range(0, 9900)) / 1000.0);
+          fork
+            begin
+              #(core_period * step + real'(random_range(0, 1000)) / 1000.0);
+              ready_mode[engine] = READY_ALWAYS;
+            end
+          join_none
+          #(12.0);
+          reset_pulse(1'b0, 1'b1, reset_minimum);
+        end
+      join
+      reset_moves_pins = 1'b0;
+      ready_mode[engine] = READY_ALWAYS;
+      core_cycles(60);
+      read_register(ADDR_SKEW, ACK_BOUND);
+      read_register(ADDR_MAP, ACK_BOUND);
+      read_register(ADDR_STATUS, ACK_BOUND);
+      read_register(ADDR_SCREEN, ACK_BOUND);
+
+      // known setup again, since the next round aims at its engine
+      reg_do(1'b1, ADDR_STATUS, 32'h1, ACK_BOUND);
+      reg_do(1'b1, ADDR_SCREEN, SCREEN_RESET, ACK_BOUND);
+      reg_do(1'b1, ADDR_MAP, MAP_RESET, ACK_BOUND);
+      reg_do(1'b1, ADDR_SKEW, 32'd4, ACK_BOUND);
+      drain(500);
+    end
+    settle_and_check();
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -2281,6 +2493,7 @@ module hondo_pd_tb;
     l2_history_data = '{512'd0, 512'd0};
     host_state = HOST_IDLE;
     host_abort = 1'b0;
+    reset_moves_pins = 1'b0;
     reg_hold = 1'b1;
     reg_low_edges = 0;
     reg_high_edges = 0;
@@ -2378,6 +2591,8 @@ module hondo_pd_tb;
       "setup": test_setup();
       "regreset": test_reg_reset();
       "coreset": test_core_reset();
+      "capacity": test_capacity();
+      "regwait": test_reg_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d primitives, %0d records, %0d register accesses, %0d L2 beats, %0d core resets, %0d cycles",
