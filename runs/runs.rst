@@ -85,3 +85,15 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (round 2's global route)
      - 0 router markers; sign-off DRC clean in 50 of 247 windows
      - 58.2%
+   * - 7
+     - r07_rebuild.rst
+     - No change to the layouts: rebuild from an empty build folder (identical to run 6's stages
+       as far as it went), 20 more DRC draws, views without input drivers, two bench runs for
+       mutant survivors; both sign-offs again at commit 43bbaf4: SIGNOFF PASS at 870 MHz,
+       SIGNOFF OPEN at 900 MHz on the limit's setup uncertainty
+     - +15.8 ps (sign-off); +7.2 ps at 1,111 ps
+     - 0
+     - +5.6 ps (sign-off)
+     - 0 (round 2's global route)
+     - 0 router markers; sign-off DRC clean in 21 draws of 50 windows, 98.8% of the rows' area
+     - 58.2%

@@ -16,12 +16,12 @@ ECO to follow.
 
 ## Status
 
-The **870 MHz** revision is **signed off**: `make signoff SIGNOFF_ARGS=--record`
-on the layout of the variant `eco6` gives **SIGNOFF PASS hondo_pd** (28
-groups pass), and the project's own final checks and the scan shift pass.
-With the release bars, `signoff run signoff/hondo_pd.toml --release` also
-gives **SIGNOFF PASS** (29 groups, the record's figures within 2% of
-runs/signoff.csv).
+The **870 MHz** revision is **signed off**: `make signoff` on the layout of
+the variant `eco6` gives **SIGNOFF PASS hondo_pd** (29 groups pass, the
+record's figures within 2% of runs/signoff.csv) at commit 43bbaf4, whose
+bench has two more runs than run 6's, and the project's own final checks
+and the scan shift pass. Run 6 (commit f955b09's layout) had given the
+same with `--record`, and with the release bars (`--release`).
 The **900 MHz** revision is **not signed off**: its sign-off is **SIGNOFF
 OPEN** on one item, the setup uncertainty, where the limits file asks
 34.5 ps at any period and the requirements 3% of it (33.3 ps at 1.111 ns;
@@ -56,7 +56,7 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 | slew | 320 ps | no pin over at any corner (run 5: 1 pin, 335 ps at SS) | none over | sign-off, run 6 |
 | detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 and 6) | the same wires | runs 5 and 6 |
 | global route overflow | none | 0 on every layer (33.1% used), round 2 | the same wires | run 5 |
-| DRC | none | clean in 50 of 247 windows | clean in 50 of 247 windows | sign-off, run 6 |
+| DRC | none | clean in sign-off's 50 windows; clean in 20 more draws of 50, which with them cover 98.8% of the rows' area | clean in 50 windows | sign-off, run 6; `drc-coverage`, run 7 |
 | LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 6 |
 | RTL match, gate simulation | pass | pass | pass | sign-off, run 6 |
 | changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 6 |
@@ -66,7 +66,7 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 | throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench |
 | coverage | 90% of lines and branches | 100% and 100% | | sign-off |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | | sign-off |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 4: 28 to 29 of 30, 18 to 20 of 20 | | sign-off; review draws, run 7 |
 | cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count (run 4) | | sign-off |
 | SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 6 |
 
@@ -75,8 +75,10 @@ sign-offs of commit f955b09's layouts, with the two stale slew rows taken
 out of signoff/pending (the commit that adds runs/r06_eco5.rst), both recorded in
 runs/signoff.csv, and the final checks and scan shifts on the same
 layouts. Function figures come from the same sign-off runs.
-CI (`.ci/run` from a fresh clone of 37114fd with an empty HOME) passed in
-7.3 min.
+Run 7 (runs/r07_rebuild.rst) repeated both sign-offs on the same layouts
+at commit 43bbaf4, with the two new bench runs, and gave the same figures.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed on 5a3322b in
+8.8 min.
 
 Closed at 870 MHz: every sign-off group, and the project's own checks
 (SLVT share, utilization, port-register window) and the scan shift. The
@@ -97,6 +99,14 @@ Open:
   50,000; sign-off's size group passes with that figure as a note.
 - Three hold endpoints stay under the ECO's own 8 ps margin (worst +5.6 ps
   at sign-off); sign-off's limit is 0.
+- Mutant draws other than sign-off's (seeds 1 to 4) leave seven survivors
+  that no stimulus allowed at the ports shows, as far as the reasoning in
+  doc/verification.rst goes. They are listed there and stay in the draws.
+  The two bench runs that answer the other five have been through gate
+  simulation only in run 7's sign-offs.
+- DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
+  layout (21 draws, run 7), not on the whole die, and on one draw of 50
+  windows of the 900 MHz layout.
 - The hand-off views (`make views`, `make views-900`) are written from the
   final layouts under build/, which is not committed. Since the commit
   that adds `make views-bad` they leave out the SDC's input driving
@@ -104,12 +114,13 @@ Open:
   the clock-to-output arcs of `eng0_valid` are 15.9 ps shorter and the
   minimum clock-tree path of `clk_core` is 109.7 ps where it was 124.8 ps.
   No top-level integration has read the views.
-- `make signoff` from an empty build/ has not run in one piece: it takes
-  three full detailed routes of about 100 minutes each on eight threads
-  (the base flow, rounds 1 and 2). Every stage under build/ that these
-  figures come from was made from the committed content of its inputs
-  (its stage hash matches at commit 0607567), stage by stage over runs 3
-  to 6.
+- `make signoff` from an empty build/ has not yet been seen to finish in
+  one piece. In run 7 a fresh clone of 4a788af with an empty build folder
+  rebuilt synthesis, placement, the tree, the base route and round 1's full
+  route identical to the stages that these figures come from (netlist,
+  DEF and SPEF compared), in 4 hours on eight threads, and was in round 2's
+  full route, the third, when this README was written. Rounds 3 to 6 and
+  the sign-offs are minutes each after it.
 
 ## Tools
 
@@ -145,6 +156,7 @@ Other targets:
 | `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml, the final checks and the scan shift (`scan-shift-900`); its hand-off views under build/views_900 |
 | `make views` | LEF abstract, Liberty at SS and FF (one corner a session, without the SDC's driving cells on the inputs), netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
 | `make views-bad` | the views' driving-cell check on a bad input (the SDC's drivers kept), which must stop it |
+| `make -j2 drc-coverage` | sign-off's DRC on the final GDS at seeds 1 to 20, each with its own folder, and the share of the die and of the rows that their windows and sign-off's own cover (`scripts/drc_coverage.py`); `make drc-coverage-bad` gives it a failed report, on which it must stop |
 | `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
 | `make report-placed` | worst paths after global placement |
