@@ -32,9 +32,9 @@ outline 183.6 x 122.6 um).
   hold +5.6 ps, no pin over the 320 ps slew limit at any corner, DRC clean
   in the windows that the deck ran, LVS, equivalence and the rest pass.
 - **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, two
-  threshold-voltage swaps on the 870 MHz layout): `make signoff-900
-  SIGNOFF_ARGS=--record` gives **SIGNOFF OPEN**: 28 groups pass, [frozen]
-  among them, and the uncertainty stands in signoff/pending. Setup +7.2 ps
+  threshold-voltage swaps on the 870 MHz layout): `make signoff-900` gives
+  **SIGNOFF OPEN** at 43bbaf4: 29 groups pass, [frozen] among them, and
+  the uncertainty stands in signoff/pending. Setup +7.2 ps
   at 1,111 ps, hold +5.6 ps, and the final checks and the scan shift on
   its netlist pass.
 
@@ -76,9 +76,10 @@ out of signoff/pending (the commit that adds runs/r06_eco5.rst), both recorded i
 runs/signoff.csv, and the final checks and scan shifts on the same
 layouts. Function figures come from the same sign-off runs.
 Run 7 (runs/r07_rebuild.rst) repeated both sign-offs on the same layouts
-at commit 43bbaf4, with the two new bench runs, and gave the same figures.
-CI (`.ci/run` from a fresh clone with an empty HOME) passed on 5a3322b in
-8.8 min.
+at commit 43bbaf4, with the two new bench runs, and gave the same setup,
+hold, power and IR figures; its final checks and scan shifts passed.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed on d96784f in
+10.7 min.
 
 Closed at 870 MHz: every sign-off group, and the project's own checks
 (SLVT share, utilization, port-register window) and the scan shift. The
@@ -102,8 +103,8 @@ Open:
 - Mutant draws other than sign-off's (seeds 1 to 4) leave seven survivors
   that no stimulus allowed at the ports shows, as far as the reasoning in
   doc/verification.rst goes. They are listed there and stay in the draws.
-  The two bench runs that answer the other five have been through gate
-  simulation only in run 7's sign-offs.
+  The two bench runs added for the other five passed gate simulation on
+  both netlists in run 7's sign-offs.
 - DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
   layout (21 draws, run 7), not on the whole die, and on one draw of 50
   windows of the 900 MHz layout.
@@ -119,8 +120,8 @@ Open:
   rebuilt synthesis, placement, the tree, the base route and round 1's full
   route identical to the stages that these figures come from (netlist,
   DEF and SPEF compared), in 4 hours on eight threads, and was in round 2's
-  full route, the third, when this README was written. Rounds 3 to 6 and
-  the sign-offs are minutes each after it.
+  full route, the third, when this README was written. Rounds 3 to 6 take
+  minutes each after it, and each sign-off about 25 minutes.
 
 ## Tools
 
