@@ -14,13 +14,21 @@ Rebuild from an empty build folder
 ----------------------------------
 
 The clone's build folder is a link to an empty folder, as in CI. ``make signoff`` started at
-09:10 UTC on 2026-12-25 and ran with nothing else on the machine's eight flow threads. The base
-flow reached its GDS at 11:22 (detailed route 1 h 45 min), and round 1, with its full route,
-at 13:11. Round 2, with the third full route, was in its detailed route at 14:40, with the
-same violation counts after its first three iterations as in run 5 (24,339, 4,124 and 2,930).
-The rebuild had not reached rounds 3 to 6, the sign-offs or the project's checks when this
-record was written, so ``make signoff`` from an empty build folder has still not been seen to
-finish.
+09:10 UTC on 2026-12-25 on the Makefile's eight threads, while the other work of this run
+(DRC draws, mutant draws, sign-offs) used the other cores. The base flow reached its GDS at
+11:22 (route stage 09:25 to 11:18), round 1 with its full route at 13:11, round 2 with the
+third full route at 14:58, and rounds 3 to 6 at 15:04, 15:10, 15:21 and 15:28. Sign-off and
+the project's checks followed::
+
+    SIGNOFF PASS hondo_pd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    check_final: pass at WC
+    check_final: pass at BC
+    signoff rc=0 2026-12-25T15:43:56Z
+
+That is ``make signoff`` end to end from an empty build folder in 6 h 34 min, with setup
++15.8 ps, hold +5.6 ps, 72.0 mW and 1.32% IR drop, and the record check within 2% of
+runs/signoff.csv. ``make signoff-900`` followed it in the same clone and had not finished when
+this record was written.
 
 Each stage was compared with the one under the working build folder as it finished. Apart from
 the source paths in the netlist's attributes and the dates in the GDS and SPEF headers, they are
@@ -50,6 +58,12 @@ the same:
    * - round 1 (``eco``)
      - router violations after each iteration (24,224, 4,118, 3,219, 156, 0), ``6_final.def``,
        ``6_final.spef`` without its date, the round's report (``eco.txt``)
+     - identical
+   * - round 2 (``eco2``)
+     - ``6_final.def``, the round's report (``eco2.txt``)
+     - identical
+   * - rounds 3 to 6
+     - ``6_final.def``
      - identical
 
 DRC over more of the die
@@ -159,8 +173,8 @@ The layout is run 6's (``eco6``), unchanged, so the picture is run 6's.
 Not run or unchecked
 --------------------
 
-- ``make signoff`` from an empty build folder had not finished when this record was written
-  (above).
+- ``make signoff-900`` from an empty build folder had not finished when this record was
+  written (above).
 
 - The DRC seeds ran on the 870 MHz layout only.
 - No top-level timing has read the views.

@@ -82,7 +82,14 @@ CI (`.ci/run` from a fresh clone with an empty HOME) passed on d96784f in
 10.7 min.
 
 Closed at 870 MHz: every sign-off group, and the project's own checks
-(SLVT share, utilization, port-register window) and the scan shift. The
+(SLVT share, utilization, port-register window) and the scan shift.
+`make signoff` from a fresh clone of 4a788af with an empty build folder
+ran end to end in 6 h 34 min on eight threads (run 7, 09:10 to 15:44 UTC),
+through three full detailed routes, to **SIGNOFF PASS hondo_pd** (29
+groups) with the final checks and the scan shift passing. Every stage's
+DEF from the base flow to round 6 was identical to the one that these
+figures come from, and so were the sign-off's setup, hold, power and IR
+figures. The
 stall loop is proved free of overflow at `WB_DEPTH` 2 and 6 and in order
 on two engine columns, and the register bridge is proved against resets
 of either side.
@@ -115,13 +122,8 @@ Open:
   the clock-to-output arcs of `eng0_valid` are 15.9 ps shorter and the
   minimum clock-tree path of `clk_core` is 109.7 ps where it was 124.8 ps.
   No top-level integration has read the views.
-- `make signoff` from an empty build/ has not yet been seen to finish in
-  one piece. In run 7 a fresh clone of 4a788af with an empty build folder
-  rebuilt synthesis, placement, the tree, the base route and round 1's full
-  route identical to the stages that these figures come from (netlist,
-  DEF and SPEF compared), in 4 hours on eight threads, and was in round 2's
-  full route, the third, when this README was written. Rounds 3 to 6 take
-  minutes each after it, and each sign-off about 25 minutes.
+- `make signoff-900` from an empty build/ has not been seen to finish.
+  `make signoff` has (below).
 
 ## Tools
 
