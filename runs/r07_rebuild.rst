@@ -27,8 +27,12 @@ the project's checks followed::
 
 That is ``make signoff`` end to end from an empty build folder in 6 h 34 min, with setup
 +15.8 ps, hold +5.6 ps, 72.0 mW and 1.32% IR drop, and the record check within 2% of
-runs/signoff.csv. ``make signoff-900`` followed it in the same clone and had not finished when
-this record was written.
+runs/signoff.csv. ``make signoff-900`` followed in the same clone::
+
+    SIGNOFF OPEN hondo_pd_900 (not signed off): 29 passed; open: sdc; not applicable: antenna, rebuilt, levels, faults
+    signoff-900 rc=0 2026-12-25T16:06:52Z
+
+Its final checks and scan shift passed too.
 
 Each stage was compared with the one under the working build folder as it finished. Apart from
 the source paths in the netlist's attributes and the dates in the GDS and SPEF headers, they are
@@ -173,8 +177,6 @@ The layout is run 6's (``eco6``), unchanged, so the picture is run 6's.
 Not run or unchecked
 --------------------
 
-- ``make signoff-900`` from an empty build folder had not finished when this record was
-  written (above).
 
 - The DRC seeds ran on the 870 MHz layout only.
 - No top-level timing has read the views.

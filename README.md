@@ -89,7 +89,8 @@ through three full detailed routes, to **SIGNOFF PASS hondo_pd** (29
 groups) with the final checks and the scan shift passing. Every stage's
 DEF from the base flow to round 6 was identical to the one that these
 figures come from, and so were the sign-off's setup, hold, power and IR
-figures. The
+figures. `make signoff-900` followed in the same clone at 16:07 UTC with
+SIGNOFF OPEN on the uncertainty alone, as above. The
 stall loop is proved free of overflow at `WB_DEPTH` 2 and 6 and in order
 on two engine columns, and the register bridge is proved against resets
 of either side.
@@ -122,8 +123,6 @@ Open:
   the clock-to-output arcs of `eng0_valid` are 15.9 ps shorter and the
   minimum clock-tree path of `clk_core` is 109.7 ps where it was 124.8 ps.
   No top-level integration has read the views.
-- `make signoff-900` from an empty build/ has not been seen to finish.
-  `make signoff` has (below).
 
 ## Tools
 
