@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
+.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-900 drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift scan-shift-900 picture
 
@@ -40,7 +40,8 @@ SYNTH_HASH := $(shell (echo '$(WB_DEPTH) $(DONT_USE)'; jq -c '{top, files, inc, 
 OUTLINE_HASH := $(call hash,flow/outline.tcl flow/units.tcl,$(SYNTH_HASH))
 # config.mk is split by stage: settings from CLOCK TREE on do not move the placement.
 PLACE_SETTINGS := $(shell sed '/^\# CLOCK TREE/,$$d' flow/config.mk | sha256sum | cut -c1-16)
-FLOORPLAN_HASH := $(call hash,constraints/*.sdc flow/hondo_pd.pins flow/pins.tcl flow/pin_order.tcl flow/units.tcl \
+FLOORPLAN_HASH := $(call hash,constraints/hondo_pd_common.sdc constraints/hondo_pd_func.sdc \
+  constraints/hondo_pd_shift.sdc flow/hondo_pd.pins flow/pins.tcl flow/pin_order.tcl flow/units.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/guides.tcl flow/tapcell.tcl flow/pdn.tcl,$(OUTLINE_HASH) $(PLACE_SETTINGS))
 GPLACE_HASH := $(call hash,flow/post_gplace.tcl flow/scan_stitch.tcl,$(FLOORPLAN_HASH))
 PLACE_HASH := $(call hash,,$(GPLACE_HASH))
@@ -331,14 +332,16 @@ final: $(FINAL_STAMP)
 # 900 MHZ ROUND 1
 # The first timing ECO round towards 900 MHz, on the 870 MHz revision's final database,
 # in the variant 'eco900': threshold-voltage swaps only (flow/eco_vt.tcl), with the functional
-# constraints resolved at 1,111 ps (flow/eco_sdc.tcl). The wires stay as they are, so there is no
-# route. 'make signoff-900' judges it with signoff/hondo_pd_900.toml.
+# constraints resolved at 1,111 ps and the setup uncertainty of constraints/hondo_pd_func_900.sdc
+# (flow/eco_sdc.tcl). The wires stay as they are, so there is no route. 'make signoff-900' judges
+# it with signoff/hondo_pd_900.toml.
 ECO900_PERIOD := 1111
 ECO900_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco900
 ECO900_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco900
 ORFS_ECO900 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco900,$(ORFS))
+ECO900_SDC_ADD := constraints/hondo_pd_func_900.sdc
 ECO900_HASH := $(call hash,flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_sdc.tcl constraints/hondo_pd_func.sdc \
-  constraints/hondo_pd_common.sdc,$(FINAL_HASH) $(ECO900_PERIOD))
+  constraints/hondo_pd_common.sdc $(ECO900_SDC_ADD),$(FINAL_HASH) $(ECO900_PERIOD))
 $(call stamp_valid,eco900,$(ECO900_RESULTS)/6_final.gds)
 
 eco900: $(STAMPS)/eco900.$(ECO900_HASH)
@@ -348,7 +351,7 @@ $(STAMPS)/eco900.$(ECO900_HASH): $(FINAL_STAMP)
 	mkdir -p $(ECO900_LOGS)
 	$(call eco_copy,$(ECO900_RESULTS),$(FINAL_RESULTS))
 	HONDO_ODB=$(ECO900_RESULTS)/5_eco_in.odb HONDO_SPEF=$(ECO900_RESULTS)/5_eco_in.spef \
-	  HONDO_CORE_PERIOD=$(ECO900_PERIOD) HONDO_SDC_OUT=$(ECO900_RESULTS)/5_eco_in.sdc \
+	  HONDO_CORE_PERIOD=$(ECO900_PERIOD) HONDO_SDC_ADD=$(ECO900_SDC_ADD) HONDO_SDC_OUT=$(ECO900_RESULTS)/5_eco_in.sdc \
 	  $(OPENROAD) flow/eco_sdc.tcl | tee $(ECO900_LOGS)/eco_sdc.log
 	grep -q '^eco_sdc: written' $(ECO900_LOGS)/eco_sdc.log
 	cp $(ECO900_RESULTS)/5_eco_in.sdc $(ECO900_RESULTS)/6_1_fill.sdc
@@ -379,7 +382,8 @@ eco-vt-bad: final
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at SS and FF (one corner a session), netlist and SDC from flow/views.tcl,
-# beside the final GDS and SPEF, all under build/views.
+# beside the final GDS and SPEF, all under build/views. scripts/check_views.py then stops on any
+# delay of the FF view that is not shorter than the same arc of the SS view.
 VIEWS := $(BUILD)/views
 VIEW = HONDO_ODB=$(FINAL_RESULTS)/6_final.odb HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef \
   HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
@@ -390,6 +394,7 @@ views: final
 	HONDO_CORNER=BC $(VIEW) | tee $(VIEWS)/BC.log
 	grep -q "^views: WC written" $(VIEWS)/WC.log
 	grep -q "^views: BC written" $(VIEWS)/BC.log
+	python3 scripts/check_views.py $(VIEWS)/hondo_pd_SS.lib $(VIEWS)/hondo_pd_FF.lib | tee $(VIEWS)/check.txt
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
 
 # Bad input for the views: the WC session with the SDC's driving cells kept must stop on its check.
@@ -413,6 +418,7 @@ views-900: eco900
 	HONDO_CORNER=BC $(VIEW_900) | tee $(VIEWS_900)/BC.log
 	grep -q "^views: WC written" $(VIEWS_900)/WC.log
 	grep -q "^views: BC written" $(VIEWS_900)/BC.log
+	python3 scripts/check_views.py $(VIEWS_900)/hondo_pd_SS.lib $(VIEWS_900)/hondo_pd_FF.lib | tee $(VIEWS_900)/check.txt
 	cp $(ECO900_RESULTS)/6_final.gds $(ECO900_RESULTS)/6_final.spef $(VIEWS_900)/
 
 # A small picture of the final layout for the README.
@@ -453,6 +459,18 @@ drc-coverage: $(DRC_SEED_REPORTS)
 	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(FINAL_RESULTS)/6_final.gds $(BUILD)/signoff/hondo_pd \
 	  $(dir $(DRC_SEED_REPORTS)) \
 	  | tee $(FLOW_WORK)/drc_coverage.txt
+
+# The same draws on the 900 MHz revision's GDS: make -j2 drc-coverage-900.
+DRC900_SEED_REPORTS := $(foreach s,$(DRC_SEEDS),$(BUILD)/signoff/drc900_seed$(s)/report.json)
+$(BUILD)/signoff/drc900_seed%/report.json: $(STAMPS)/eco900.$(ECO900_HASH)
+	signoff run signoff/hondo_pd_900.toml --only drc --seed $* -j 3 --out $(BUILD)/signoff/drc900_seed$* \
+	  > $(FLOW_WORK)/drc900_seed$*.log 2>&1 || { tail -5 $(FLOW_WORK)/drc900_seed$*.log; exit 1; }
+	tail -2 $(FLOW_WORK)/drc900_seed$*.log
+
+drc-coverage-900: $(DRC900_SEED_REPORTS)
+	$${PYTHON_EXE:-python3} scripts/drc_coverage.py $(ECO900_RESULTS)/6_final.gds $(BUILD)/signoff/hondo_pd_900 \
+	  $(dir $(DRC900_SEED_REPORTS)) \
+	  | tee $(FLOW_WORK)/drc_coverage_900.txt
 
 # Bad input for the tally: a report whose drc group failed (tests/cases/drc_not_passed) must stop it.
 drc-coverage-bad: final
@@ -576,6 +594,8 @@ ci-bad: gplace
 	$(call expect_fail,macro_turned,orientation,HONDO_MUTATE=tests/cases/macro_turned.tcl $(CHECK_FLOORPLAN))
 	$(call expect_fail,chain_broken,chains,HONDO_MUTATE=tests/cases/chain_broken.tcl $(CHECK_FLOORPLAN))
 	$(call expect_fail,layers,layers,$(subst flow/config.mk,tests/cases/layers.mk,$(CHECK_FLOORPLAN)))
+	python3 scripts/check_views.py tests/cases/views/slow.lib tests/cases/views/fast.lib
+	$(call expect_fail,views_slow_twice,views,python3 scripts/check_views.py tests/cases/views/slow.lib tests/cases/views/slow.lib)
 
 # The function checks and the flow run side by side, each in its own folder.
 ci-function:

@@ -18,6 +18,10 @@ if {[info exists ::env(HONDO_SDC_IN)]} {
 } else {
   read_sdc constraints/hondo_pd_func.sdc
 }
+# HONDO_SDC_ADD is read after them (the 900 MHz clock's setup uncertainty).
+if {[info exists ::env(HONDO_SDC_ADD)]} {
+  read_sdc $::env(HONDO_SDC_ADD)
+}
 set period [expr {[get_property [get_clocks clk_core] period]}]
 puts "eco_sdc: clk_core period $period"
 if {abs($period - $::env(HONDO_CORE_PERIOD)) > 0.01} {

@@ -20,7 +20,7 @@ workload = "test=workload +period_ns=1.111"
 name = ["clk_core"]
 modes = ["func"]
 period_ns = 1.111
-uncertainty_ns = [0.008, 0.0333]
+uncertainty_ns = [0.008, 0.0345]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -28,7 +28,7 @@ model = ["macros/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hondo_pd_func.sdc"]
+sdc = ["constraints/hondo_pd_func.sdc", "constraints/hondo_pd_func_900.sdc"]
 vars = { core_period = "1111" }
 
 [[mode]]
