@@ -97,3 +97,13 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (round 2's global route)
      - 0 router markers; sign-off DRC clean in 21 draws of 50 windows, 98.8% of the rows' area
      - 58.2%
+   * - 8
+     - r08_eco900.rst
+     - The 900 MHz round again with the limit's 34.5 ps setup uncertainty (the same two swaps):
+       SIGNOFF PASS at 900 MHz, also with the release bars; FF views checked against SS
+     - +6.1 ps at 1,111 ps (sign-off)
+     - 0
+     - +5.6 ps (sign-off)
+     - 0 (round 2's global route)
+     - 0 router markers; sign-off DRC clean in 50 of 247 windows
+     - 58.2%

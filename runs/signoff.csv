@@ -27,7 +27,7 @@ hondo_pd_900,hold_slack_ns,0.005577
 hondo_pd_900,max_delays_ns,1
 hondo_pd_900,period_ns,1.111
 hondo_pd_900,power_mw,72.813
-hondo_pd_900,setup_slack_ns,0.007171
+hondo_pd_900,setup_slack_ns,0.006071
 hondo_pd_900,synth_cells,48369
 hondo_pd_900,timed_endpoints,51194
 hondo_pd_900,wire_length_um,565149

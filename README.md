@@ -9,34 +9,33 @@ reach an engine in primitive order without reorder storage. A skew
 throttle keeps the engines within a programmed distance of each other, and
 a 512-bit L2 return bus passes through the block with a fixed latency of
 two cycles. The block is one flat level in ASAP7, about 48,000 cells and
-twelve `fakeregfile_128x64` SRAMs, built for 870 MHz with a 900 MHz timing
-ECO to follow.
+twelve `fakeregfile_128x64` SRAMs, built for 870 MHz and taken to 900 MHz
+by a timing ECO on the routed database.
 
 ![run 6, the 870 MHz revision's final layout](runs/r06_eco5.png)
 
 ## Status
 
-The **870 MHz** revision is **signed off**: `make signoff` on the layout of
-the variant `eco6` gives **SIGNOFF PASS hondo_pd** (29 groups pass, the
-record's figures within 2% of runs/signoff.csv) at commit 43bbaf4, whose
-bench has two more runs than run 6's, and the project's own final checks
-and the scan shift pass. Run 6 (commit f955b09's layout) had given the
-same with `--record`, and with the release bars (`--release`).
-The **900 MHz** revision is **not signed off**: its sign-off is **SIGNOFF
-OPEN** on one item, the setup uncertainty, where the limits file asks
-34.5 ps at any period and the requirements 3% of it (33.3 ps at 1.111 ns;
-33.4 ps in the SDC). The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6,
+Both revisions are **signed off**. The **870 MHz** revision: `make signoff`
+on the layout of the variant `eco6` gives **SIGNOFF PASS hondo_pd** (29
+groups pass, the record's figures within 2% of runs/signoff.csv) at commit
+43bbaf4, and the project's own final checks and the scan shift pass. Run 6
+(commit f955b09's layout) had given the same with `--record`, and with the
+release bars (`--release`). The **900 MHz** revision: `make signoff-900` on
+the layout of the variant `eco900` gives **SIGNOFF PASS hondo_pd_900** (30
+groups pass, [frozen] among them) at commit fd16f59, with its final checks
+and scan shift passing (run 8). Its setup uncertainty is the limits file's
+34.5 ps, which is more than the 3% of the period (33.3 ps) that the
+requirements give. The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6,
 outline 183.6 x 122.6 um).
 
 - **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): setup +15.8 ps,
   hold +5.6 ps, no pin over the 320 ps slew limit at any corner, DRC clean
   in the windows that the deck ran, LVS, equivalence and the rest pass.
 - **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, two
-  threshold-voltage swaps on the 870 MHz layout): `make signoff-900` gives
-  **SIGNOFF OPEN** at 43bbaf4: 29 groups pass, [frozen] among them, and
-  the uncertainty stands in signoff/pending. Setup +7.2 ps
-  at 1,111 ps, hold +5.6 ps, and the final checks and the scan shift on
-  its netlist pass.
+  threshold-voltage swaps on the 870 MHz layout in one ECO round): setup
+  +6.1 ps at 1,111 ps with 34.5 ps of uncertainty, hold +5.6 ps, and the
+  same groups pass.
 
 The layout is the placed and routed design of run 3 (commit 7b62f25's
 flow) taken through seven ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst,
@@ -49,7 +48,7 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 
 | target | limit | 870 MHz (`eco6`) | 900 MHz (`eco900`) | source |
 |---|---|---|---|---|
-| `clk_core` setup at SS, `func` | slack >= 0 | +15.8 ps at 1,149 ps | +7.2 ps at 1,111 ps | sign-off, run 6 |
+| `clk_core` setup at SS, `func` | slack >= 0 | +15.8 ps at 1,149 ps | +6.1 ps at 1,111 ps | sign-off, runs 6 and 8 |
 | hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 6 |
 | port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 6 |
 | clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 6 |
@@ -78,10 +77,14 @@ layouts. Function figures come from the same sign-off runs.
 Run 7 (runs/r07_rebuild.rst) repeated both sign-offs on the same layouts
 at commit 43bbaf4, with the two new bench runs, and gave the same setup,
 hold, power and IR figures; its final checks and scan shifts passed.
+Run 8 (runs/r08_eco900.rst) ran the 900 MHz round again with 34.5 ps of
+setup uncertainty. It chose the same two swaps, and its sign-off at commit
+fd16f59 gave setup +6.1 ps, with every other figure as in run 6, and
+SIGNOFF PASS, also with the release bars; `--record` renewed the figure.
 CI (`.ci/run` from a fresh clone with an empty HOME) passed on d96784f in
 10.7 min.
 
-Closed at 870 MHz: every sign-off group, and the project's own checks
+Closed at both clocks: every sign-off group, and the project's own checks
 (SLVT share, utilization, port-register window) and the scan shift.
 `make signoff` from a fresh clone of 4a788af with an empty build folder
 ran end to end in 6 h 34 min on eight threads (run 7, 09:10 to 15:44 UTC),
@@ -90,17 +93,17 @@ groups) with the final checks and the scan shift passing. Every stage's
 DEF from the base flow to round 6 was identical to the one that these
 figures come from, and so were the sign-off's setup, hold, power and IR
 figures. `make signoff-900` followed in the same clone at 16:07 UTC with
-SIGNOFF OPEN on the uncertainty alone, as above. The
+SIGNOFF OPEN on the uncertainty alone, before run 8 raised it. The
 stall loop is proved free of overflow at `WB_DEPTH` 2 and 6 and in order
 on two engine columns, and the register bridge is proved against resets
 of either side.
 
 Open:
 
-- 900 MHz: the limits file asks at least 34.5 ps of setup uncertainty at
-  any period, where the requirements give 3% of the period (33.3 ps at
-  1.111 ns); listed in signoff/pending. With 34.5 ps the setup slack would
-  be 1.1 ps less, still positive, but the SDC follows the requirements.
+- The limits file asks at least 34.5 ps of setup uncertainty at any
+  period, where the requirements give 3% of the period (33.3 ps at
+  1.111 ns). The 900 MHz revision is timed with 34.5 ps, so it meets both;
+  the difference stands as a note in signoff/pending.
 - `make check-final-bad`: every case fails as it must except the listed
   miss `cell_bloat` (3,000 buffers reach 64.4% utilization, under 70%), so
   the target ends in an error by design.
@@ -122,7 +125,9 @@ Open:
   cell, which `set_drive 0` had not taken off: in the FF view of `eco6`
   the clock-to-output arcs of `eng0_valid` are 15.9 ps shorter and the
   minimum clock-tree path of `clk_core` is 109.7 ps where it was 124.8 ps.
-  No top-level integration has read the views.
+  `scripts/check_views.py` stops the views targets if any delay of the FF
+  view is not shorter than the SS view's. No top-level integration has read
+  the views.
 
 ## Tools
 
@@ -155,7 +160,7 @@ Other targets:
 | `make eco5`, `eco6` | rounds 5 and 6 (`flow/eco_slew.tcl`): nets with a pin over 280 ps split behind buffers, hold repair, and a route of the changed nets only, with every other net held as fixed wiring; round 6 is the 870 MHz revision's final layout |
 | `make eco-slew-bad` | the slew and hold round's three checks (missing or non-empty violation report, a net left without wires) on bad inputs (`flow/eco_slew_bad.tcl`), each of which must stop it |
 | `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
-| `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml, the final checks and the scan shift (`scan-shift-900`); its hand-off views under build/views_900 |
+| `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps and the setup uncertainty of constraints/hondo_pd_func_900.sdc (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml, the final checks and the scan shift (`scan-shift-900`); its hand-off views under build/views_900 |
 | `make views` | LEF abstract, Liberty at SS and FF (one corner a session, without the SDC's driving cells on the inputs), netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
 | `make views-bad` | the views' driving-cell check on a bad input (the SDC's drivers kept), which must stop it |
 | `make -j2 drc-coverage` | sign-off's DRC on the final GDS at seeds 1 to 20, each with its own folder, and the share of the die and of the rows that their windows and sign-off's own cover (`scripts/drc_coverage.py`); `make drc-coverage-bad` gives it a failed report, on which it must stop |
