@@ -54,7 +54,10 @@ Runs
        for 0 and 3, L2 beats in 70% of cycles and register reads, then 12
        setup writes in the running traffic.
      - At least 2,000 primitives per 1,000 cycles over 4,000 cycles (the
-       recorded figure), ``reg_ack`` within 10 ``clk_reg`` cycles.
+       recorded figure), ``reg_ack`` within 10 ``clk_reg`` cycles. For
+       each ``SKEW`` and ``MAP`` write, ``prim_in_ready`` is low in exactly
+       one run of cycles from the rise of ``reg_req`` to the end of the
+       read that follows.
    * - ``+test=throughput``
      - Isolated pairs into an empty block, pairs for engines 0 and 1 in
        every cycle, rare engines at the reset threshold, long runs, and a
@@ -187,6 +190,21 @@ named folder).
      - Engine 5 stopped at 133 records takes no doubles and holds 133
        where the specification has 137.
      - caught by ``+test=capacity`` (``tb_mut_seed4``)
+   * - 7, #8
+     - ``pending`` of the bridge set instead of cleared when the access
+       is done
+     - A ``SKEW`` or ``MAP`` write in the running workload holds
+       ``prim_in_ready`` low five times where the interface allows once.
+     - caught by ``+test=workload`` (``tb8_mut7``)
+   * - 8, #26
+     - ``head_next[4]`` of engine 1 stuck at 1 in the fall-back position
+     - Nothing at the ports (see below).
+     - survived (``mut_seed8``)
+   * - 8, #109
+     - ``capture`` of the bridge stuck at 1 as the condition that loads
+       ``copy_write``
+     - Nothing at the ports (see below).
+     - survived (``mut_seed8``)
 
 Three more mutants of seed 2 survived in ``mut_seed2`` that were not in
 that list. The record bit 52 of engine 3, lane 1, stuck at 0 (#10) is now caught
@@ -194,6 +212,29 @@ by ``+test=capacity``, because the new runs start each phase from a random
 primitive id and so set the high id bits. The ``STALL_COUNT`` bit 28 stuck
 at 0 (#2) and the copy of the write flag loaded in every cycle (#6) still
 survive (see below).
+
+The review draws at seeds 5 to 8 (``mut_seed5`` to ``mut_seed8``) ran
+with the testbench as it was before the setup-write check of
+``+test=workload``. Seeds 5 and 6 caught every mutant, with one mutant
+proved equivalent in each. Seed 8 left #26 and #109 and caught the rest.
+
+Seed 7 left #8. With it the bridge keeps ``pending`` set beside
+``complete`` once the access is done, so the core starts the same access
+again every other cycle until the synchronized request falls. A setup
+write then raises the wait again at each new start, and the input is held
+until the binning stages drain once more, although the write has already
+been applied. *Hondo-PD interface* (Setup writes) allows one hold of the
+input for each setup write, released when the write is applied. With every
+engine ready, ``SKEW`` at 64 or more and each slot of a pair on its own
+engine, the same document promises a pair in every cycle, so nothing else
+may lower ``prim_in_ready``. ``+test=workload`` now counts the low runs of
+``prim_in_ready`` from the rise of ``reg_req`` of each ``SKEW`` and
+``MAP`` write to the end of the read behind it, and requires exactly one.
+The unmodified design passes it in ``tb8_bench``. Under #8 each of the
+eight ``SKEW`` and ``MAP`` writes of the run gave five low runs. A trace
+of one such write, with the mutation applied to a copy of the RTL outside
+sign-off, shows the input released and held again four times, the last
+hold after ``reg_ack`` had risen.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +245,11 @@ survive (see below).
      - next 20 (control)
      - survivors
    * - ``tb_mut_default``
+     - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``tb8_mutdef``
      - default
      - 30 of 30
      - 20 of 20
@@ -228,6 +274,31 @@ survive (see below).
      - 29 of 30
      - 20 of 20
      - #3
+   * - ``mut_seed5``
+     - 5
+     - 30 of 30 (1 proved equivalent)
+     - 20 of 20
+     - none
+   * - ``mut_seed6``
+     - 6
+     - 30 of 30 (1 proved equivalent)
+     - 20 of 20
+     - none
+   * - ``mut_seed7``
+     - 7
+     - 29 of 30 (2 proved equivalent)
+     - 20 of 20
+     - #8
+   * - ``tb8_mut7``
+     - 7
+     - 30 of 30 (2 proved equivalent)
+     - 20 of 20
+     - none
+   * - ``mut_seed8``
+     - 8
+     - 29 of 30 (2 proved equivalent)
+     - 19 of 20
+     - #26, #109
 
 Bench and coverage passed in ``tb_bench`` with all 12 runs. Coverage is
 100% of lines (317 of 317) and of branches (175 of 175). The runs took
@@ -235,6 +306,14 @@ Bench and coverage passed in ``tb_bench`` with all 12 runs. Coverage is
 20.0 s of it, against 11.2 s in ``hondo_pd``, because a mutant run went
 on at the same time. ``+test=capacity`` took 0.76 s and ``+test=regwait``
 1.31 s.
+
+The setup-write check only watches the ports, so the stimulus of
+``+test=workload`` and its figures (2,000 primitives per 1,000 cycles and
+9,868 cycles) are unchanged. Bench and coverage passed with it in
+``tb8_bench``, again at 100% of lines and branches. The 12 runs took
+13.47 s of simulation, against 13.48 s in ``tb8_bench_before`` with the
+testbench before the check. The default draw with the check caught 30 of
+30 and 20 of 20 in ``tb8_mutdef``.
 
 Weaknesses
 ----------
@@ -289,6 +368,14 @@ excluded from the check.
   differ from the captured flag only in the cycle after a port reset lets
   the host change ``reg_write``. A setup write turned into a read there is
   not applied, which is the allowed outcome of a write cut by the reset.
+- Seed 8, #26 (fall-back position of engine 1, bit 4 stuck at 1). This
+  is the fall-back of seed 1, #27 with bit 4 in place of bit 7, so the
+  engine looks up to 16 numbers ahead for the same two cycles at most. The
+  reasoning given for seed 1, #27 holds for any bit of the fall-back stuck
+  at 1. The sweep was not repeated for this mutant.
+- Seed 8, #109 (``copy_write`` loaded in every cycle). This is the same
+  copy of the write flag as seed 2, #6, and the reasoning given for it
+  applies.
 - Seed 2, #2 (``STALL_COUNT`` bit 28 stuck at 0). It needs 2\ :sup:`28`
   stall cycles, far beyond the 40 s budget of the bench.
 
@@ -304,6 +391,11 @@ Bench notes
 - Outside ``+test=regwait`` the host keeps ``reg_write``, ``reg_addr`` and
   ``reg_wdata`` unchanged through a port reset. The earlier runs were kept
   as they were, since their figures are recorded.
+- The hold count of ``+test=workload`` leaves ``SCREEN`` writes out.
+  The bench aims each slot at the current screen, so pairs aimed before a
+  ``SCREEN`` write can be culled after it, and the interface promises a
+  pair in every cycle only for primitives that touch one engine. Those
+  writes are still held to the ``reg_ack`` bound and the model.
 - ``engN_data`` is not checked while ``engN_valid`` is low, and shift mode
   is not simulated on the RTL, which is why seed 4 #3 and seed 1 #10 stay.
 - The new runs have been through bench, coverage and mutants only. Gate

@@ -323,6 +323,9 @@ module hondo_pd_tb;
   longint unsigned record_count [6];
   longint unsigned records_total;
   int              ready_low_run;
+  bit              setup_watch;       // count the low runs of prim_in_ready
+  bit              ready_was_high;
+  int              ready_low_runs;
   bit              latency_on;
   int              latency_min;
   int              latency_max;
@@ -891,6 +894,13 @@ module hondo_pd_tb;
           ready_low_run = 0;
         if (ready_low_run == 1000)
           fail("prim_in_ready stays low for 1000 cycles with every engine ready");
+
+        // low runs of the input during a setup write
+        if (setup_watch) begin
+          if (!in_ready && ready_was_high)
+            ready_low_runs++;
+          ready_was_high = in_ready;
+        end
       end
     end
     if (effect) begin
@@ -1649,13 +1659,37 @@ module hondo_pd_tb;
 
     // setup writes in the running workload
     for (int i = 0; i < 12; i++) begin
+      logic [5:0] addr;
+      logic [31:0] value;
       core_cycles(random_range(20, 250));
       case (i % 3)
-        0: reg_do(1'b1, ADDR_SKEW, 32'(random_range(64, 3000)), ACK_BOUND);
-        1: reg_do(1'b1, ADDR_MAP, random_map(), ACK_BOUND);
-        default: reg_do(1'b1, ADDR_SCREEN, random_screen(1'b0), ACK_BOUND);
+        0: begin
+          addr = ADDR_SKEW;
+          value = 32'(random_range(64, 3000));
+        end
+        1: begin
+          addr = ADDR_MAP;
+          value = random_map();
+        end
+        default: begin
+          addr = ADDR_SCREEN;
+          value = random_screen(1'b0);
+        end
       endcase
+
+      // one hold of the input for each write, through the read behind it
+      // Every engine is ready, SKEW is 64 or more and each slot goes to one engine of its own, so
+      // the write alone may hold the input. A SCREEN write is not counted, because pairs aimed at
+      // the old screen may be culled after it, and a culled slot is outside that rate promise.
+      ready_low_runs = 0;
+      ready_was_high = 1'b1;
+      setup_watch = 1'b1;
+      reg_do(1'b1, addr, value, ACK_BOUND);
       read_register(random_address(), ACK_BOUND);
+      setup_watch = 1'b0;
+      if (addr != ADDR_SCREEN && ready_low_runs != 1)
+        fail($sformatf("prim_in_ready was held low %0d times for the setup write of %h to 0x%02h, expected once",
+                       ready_low_runs, value, addr));
     end
     settle_and_check();
   endtask
@@ -2472,6 +2506,9 @@ module hondo_pd_tb;
     stall_high = 0;
     records_total = 0;
     ready_low_run = 0;
+    setup_watch = 1'b0;
+    ready_was_high = 1'b1;
+    ready_low_runs = 0;
     latency_on = 1'b0;
     latency_min = 0;
     latency_max = 0;
