@@ -397,7 +397,8 @@ views: final
 	python3 scripts/check_views.py $(VIEWS)/hondo_pd_SS.lib $(VIEWS)/hondo_pd_FF.lib | tee $(VIEWS)/check.txt
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
 
-# Bad input for the views: the WC session with the SDC's driving cells kept must stop on its check.
+# Bad inputs for the views: the WC session with the SDC's driving cells kept, and again with its
+# output loads kept, must stop on its check.
 VIEWS_BAD := $(BUILD)/views_bad
 views-bad: final
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
@@ -406,6 +407,11 @@ views-bad: final
 	  $(OPENROAD) flow/views.tcl > $(VIEWS_BAD)/WC.log 2>&1; then \
 	  echo "views with the driving cells kept completed, but must stop" >&2; exit 1; fi
 	grep '^views: FAIL .* set_driving_cell commands left on the inputs' $(VIEWS_BAD)/WC.log
+	@if HONDO_CORNER=WC HONDO_VIEWS_LOAD=keep HONDO_ODB=$(FINAL_RESULTS)/6_final.odb \
+	  HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS_BAD) \
+	  $(OPENROAD) flow/views.tcl > $(VIEWS_BAD)/WC_load.log 2>&1; then \
+	  echo "views with the output loads kept completed, but must stop" >&2; exit 1; fi
+	grep '^views: FAIL .* set_load commands left on the outputs' $(VIEWS_BAD)/WC_load.log
 
 # The same views of the first 900 MHz round, with the SDC that the round loaded (1,111 ps).
 VIEWS_900 := $(BUILD)/views_900
@@ -612,3 +618,4 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 include mk/verify.mk
+include mk/views.mk
