@@ -107,3 +107,14 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (round 2's global route)
      - 0 router markers; sign-off DRC clean in 50 of 247 windows
      - 58.2%
+   * - 9
+     - r09_new_machine.rst
+     - No change to the layouts: rebuild on a new machine, identical to runs 3 to 6 through round 2
+       and stopped there at the end of the session; views without output loads, compared with flat
+       timing on the base layout; mutant draws at seeds 5 to 8 and a bench check for seed 7's survivor
+     - not reached
+     - not reached
+     - not reached
+     - 0 (base flow's global route)
+     - 0 router markers after round 2's full route
+     - 58.2%

@@ -65,7 +65,7 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 | throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench |
 | coverage | 90% of lines and branches | 100% and 100% | | sign-off |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 4: 28 to 29 of 30, 18 to 20 of 20 | | sign-off; review draws, run 7 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off; review draws, runs 7 and 9 |
 | cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count (run 4) | | sign-off |
 | SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 6 |
 
@@ -81,8 +81,13 @@ Run 8 (runs/r08_eco900.rst) ran the 900 MHz round again with 34.5 ps of
 setup uncertainty. It chose the same two swaps, and its sign-off at commit
 fd16f59 gave setup +6.1 ps, with every other figure as in run 6, and
 SIGNOFF PASS, also with the release bars; `--record` renewed the figure.
-CI (`.ci/run` from a fresh clone with an empty HOME) passed on d96784f in
-10.7 min.
+Run 9 (runs/r09_new_machine.rst) rebuilt from committed files on a new
+machine with an empty build folder. Every stage that it reached matched
+runs 3 to 6 (synthesis to round 2), but it could not reach the final layouts in
+the time it had, so no sign-off has run at the commits since fd16f59.
+Those commits change the bench, the views and the views' targets, and no
+stage's inputs. CI (`.ci/run` from a fresh clone with an empty HOME)
+passed on d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9).
 
 Closed at both clocks: every sign-off group, and the project's own checks
 (SLVT share, utilization, port-register window) and the scan shift.
@@ -111,23 +116,33 @@ Open:
   50,000; sign-off's size group passes with that figure as a note.
 - Three hold endpoints stay under the ECO's own 8 ps margin (worst +5.6 ps
   at sign-off); sign-off's limit is 0.
-- Mutant draws other than sign-off's (seeds 1 to 4) leave seven survivors
+- Mutant draws other than sign-off's (seeds 1 to 8) leave nine survivors
   that no stimulus allowed at the ports shows, as far as the reasoning in
   doc/verification.rst goes. They are listed there and stay in the draws.
-  The two bench runs added for the other five passed gate simulation on
-  both netlists in run 7's sign-offs.
+  The two bench runs added for five others passed gate simulation on
+  both netlists in run 7's sign-offs. The setup-write check added to
+  `+test=workload` for seed 7's survivor (commit 2732cdd) has run in the
+  RTL bench, coverage and mutant draws only, not in gate simulation.
 - DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
   layout (21 draws, run 7), not on the whole die, and on one draw of 50
   windows of the 900 MHz layout.
 - The hand-off views (`make views`, `make views-900`) are written from the
-  final layouts under build/, which is not committed. Since the commit
-  that adds `make views-bad` they leave out the SDC's input driving
-  cell, which `set_drive 0` had not taken off: in the FF view of `eco6`
-  the clock-to-output arcs of `eng0_valid` are 15.9 ps shorter and the
-  minimum clock-tree path of `clk_core` is 109.7 ps where it was 124.8 ps.
-  `scripts/check_views.py` stops the views targets if any delay of the FF
-  view is not shorter than the SS view's. No top-level integration has read
-  the views.
+  final layouts under build/, which is not committed. They leave out the
+  SDC's input driving cells and, since commit 35c19e6, its output loads,
+  which `write_timing_model` had counted into every clock-to-output
+  table. `scripts/check_views.py` stops the views targets if any delay of
+  the FF view is not shorter than the SS view's. `make views-top` times a
+  top that holds only the views against flat timing. On the base flow's
+  layout (run 9) every port agreed within 2 ps beside its wire, where the
+  views with the loads had read the outputs up to 27.8 ps late at SS.
+  The views of the two signed-off layouts have not been written or
+  compared since, because run 9 did not reach them.
+- A view has one clock-to-output table for each edge, filled with the
+  late arrival, which a top also takes for hold. At `eng*_data` the early
+  arrival comes up to 305.6 ps sooner at SS (219.8 ps at FF, base layout,
+  run 9), so hold at the top through the views is optimistic by that much
+  at those outputs, and a top must time them with the flat database or
+  its own margin.
 
 ## Tools
 
