@@ -80,3 +80,9 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Die outline of 183.600 x 122.580 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 22505
+max = 22506
