@@ -380,53 +380,6 @@ eco-vt-bad: final
 	  echo "eco_vt_apply took a swap that is not of flavour, but must stop" >&2; exit 1; fi
 	grep '^FAIL swap' $(FLOW_WORK)/bad_eco_vt_apply.log
 
-# HAND-OFF VIEWS
-# LEF abstract, Liberty at SS and FF (one corner a session), netlist and SDC from flow/views.tcl,
-# beside the final GDS and SPEF, all under build/views. scripts/check_views.py then stops on any
-# delay of the FF view that is not shorter than the same arc of the SS view.
-VIEWS := $(BUILD)/views
-VIEW = HONDO_ODB=$(FINAL_RESULTS)/6_final.odb HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef \
-  HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl
-
-views: final
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	HONDO_CORNER=WC $(VIEW) | tee $(VIEWS)/WC.log
-	HONDO_CORNER=BC $(VIEW) | tee $(VIEWS)/BC.log
-	grep -q "^views: WC written" $(VIEWS)/WC.log
-	grep -q "^views: BC written" $(VIEWS)/BC.log
-	python3 scripts/check_views.py $(VIEWS)/hondo_pd_SS.lib $(VIEWS)/hondo_pd_FF.lib | tee $(VIEWS)/check.txt
-	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
-
-# Bad inputs for the views: the WC session with the SDC's driving cells kept, and again with its
-# output loads kept, must stop on its check.
-VIEWS_BAD := $(BUILD)/views_bad
-views-bad: final
-	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	@if HONDO_CORNER=WC HONDO_VIEWS_DRIVER=keep HONDO_ODB=$(FINAL_RESULTS)/6_final.odb \
-	  HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS_BAD) \
-	  $(OPENROAD) flow/views.tcl > $(VIEWS_BAD)/WC.log 2>&1; then \
-	  echo "views with the driving cells kept completed, but must stop" >&2; exit 1; fi
-	grep '^views: FAIL .* set_driving_cell commands left on the inputs' $(VIEWS_BAD)/WC.log
-	@if HONDO_CORNER=WC HONDO_VIEWS_LOAD=keep HONDO_ODB=$(FINAL_RESULTS)/6_final.odb \
-	  HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef HONDO_SDC=constraints/hondo_pd_func.sdc HONDO_VIEWS=$(VIEWS_BAD) \
-	  $(OPENROAD) flow/views.tcl > $(VIEWS_BAD)/WC_load.log 2>&1; then \
-	  echo "views with the output loads kept completed, but must stop" >&2; exit 1; fi
-	grep '^views: FAIL .* set_load commands left on the outputs' $(VIEWS_BAD)/WC_load.log
-
-# The same views of the first 900 MHz round, with the SDC that the round loaded (1,111 ps).
-VIEWS_900 := $(BUILD)/views_900
-VIEW_900 = HONDO_ODB=$(ECO900_RESULTS)/6_final.odb HONDO_SPEF=$(ECO900_RESULTS)/6_final.spef \
-  HONDO_SDC=$(ECO900_RESULTS)/5_eco_in.sdc HONDO_VIEWS=$(VIEWS_900) $(OPENROAD) flow/views.tcl
-
-views-900: eco900
-	rm -rf $(VIEWS_900) && mkdir -p $(VIEWS_900)
-	HONDO_CORNER=WC $(VIEW_900) | tee $(VIEWS_900)/WC.log
-	HONDO_CORNER=BC $(VIEW_900) | tee $(VIEWS_900)/BC.log
-	grep -q "^views: WC written" $(VIEWS_900)/WC.log
-	grep -q "^views: BC written" $(VIEWS_900)/BC.log
-	python3 scripts/check_views.py $(VIEWS_900)/hondo_pd_SS.lib $(VIEWS_900)/hondo_pd_FF.lib | tee $(VIEWS_900)/check.txt
-	cp $(ECO900_RESULTS)/6_final.gds $(ECO900_RESULTS)/6_final.spef $(VIEWS_900)/
-
 # A small picture of the final layout for the README.
 picture: final
 	HONDO_GDS=$(FINAL_RESULTS)/6_final.gds HONDO_PICTURE=$(BUILD)/hondo_pd.png \
@@ -602,6 +555,7 @@ ci-bad: gplace
 	$(call expect_fail,layers,layers,$(subst flow/config.mk,tests/cases/layers.mk,$(CHECK_FLOORPLAN)))
 	python3 scripts/check_views.py tests/cases/views/slow.lib tests/cases/views/fast.lib
 	$(call expect_fail,views_slow_twice,views,python3 scripts/check_views.py tests/cases/views/slow.lib tests/cases/views/slow.lib)
+	$(MAKE) --no-print-directory pin-order-cases
 
 # The function checks and the flow run side by side, each in its own folder.
 ci-function:
@@ -619,3 +573,5 @@ clean-flow:
 
 include mk/verify.mk
 include mk/views.mk
+include mk/pins.mk
+include mk/picture.mk

@@ -1,8 +1,8 @@
 # SESSION
 # One corner a session, as the views were written. 'flat' times the final database with its
-# extracted parasitics, 'model' times a top that holds the block as its Liberty view alone. The
-# technology and abstract LEF are read only because openroad links no cell without a LEF master,
-# and they carry no timing.
+# extracted parasitics, 'model' times a top that holds the block as its Liberty views alone, the
+# late one for late paths and the early one for early paths. The technology and abstract LEF are
+# read only because openroad links no cell without a LEF master, and they carry no timing.
 set corner $::env(HONDO_CORNER)
 set flavor [dict get {WC SS BC FF} $corner]
 set mode $::env(HONDO_MODE)
@@ -15,13 +15,15 @@ if {$mode eq "flat"} {
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
   read_db $::env(HONDO_ODB)
 } elseif {$mode eq "model"} {
-  set view_lib $::env(HONDO_VIEWS)/hondo_pd_$flavor.lib
+  set late_lib $::env(HONDO_VIEWS)/hondo_pd_${flavor}_max.lib
+  set early_lib $::env(HONDO_VIEWS)/hondo_pd_${flavor}_min.lib
   if {[info exists ::env(HONDO_MUTATE)]} {
     source $::env(HONDO_MUTATE)
   }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $::env(HONDO_VIEWS)/hondo_pd.lef
-  read_liberty $view_lib
+  read_liberty -max $late_lib
+  read_liberty -min $early_lib
   read_verilog $::env(HONDO_WRAPPER)
   link_design hondo_pd_top
 } else {
@@ -94,10 +96,9 @@ report_worst_slack -min
 
 # WORST SLACK AT EACH PORT
 # The slack of a port's own vertex is the worst of every path that starts there (an input) or ends
-# there (an output). A view has one clock-to-output table for each edge, filled with the late
-# arrival, and the top takes it for hold too. The fifth column is the hold slack that the late
-# arrival gives at an output, the figure to which the view's hold can be held. At an input it is
-# the hold slack itself, since the view keeps its own hold margin there.
+# there (an output). The fifth column is the hold slack that the late arrival would give at an
+# output, which is what a top reads with the late view alone. At an input it is the hold slack
+# itself, since the view keeps its own hold margin there.
 proc finite {value} {
   if {[string is double -strict $value] && abs($value) < 1e20} {
     return $value

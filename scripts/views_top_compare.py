@@ -7,10 +7,10 @@ USAGE = "usage: views_top_compare.py CORNER FLAT_SLACKS MODEL_SLACKS"
 # BOUND
 # An input's setup and hold checks in the view are the flat margins themselves, taken at the same
 # ideal input edge, so they should agree to the rounding of the Liberty file. An output's
-# clock-to-output table follows only the load curve of its driving cell, so with the top's load on
-# the pin the view may read the output earlier than the layout by up to the growth of the wire
-# between that cell and the pin, which widens the bound on that side alone. The 2 ps beyond that
-# are for interpolation in the tables.
+# clock-to-output tables, late and early, follow only the load curve of its driving cell, so with
+# the top's load on the pin the view may read the output earlier than the layout by up to the
+# growth of the wire between that cell and the pin, which widens the bound on that side alone. The
+# 2 ps beyond that are for interpolation in the tables.
 BOUND_PS = 2.0
 
 KINDS = ("setup", "hold", "late_hold", "wire")
@@ -87,11 +87,11 @@ def main():
     model = slacks(model_path)
 
     # COMPARISON
-    # Setup is compared slack for slack. The view's hold is compared with the hold slack of the
-    # late arrival, which is what its single clock-to-output table holds. How much earlier the
-    # early arrival comes at an output is printed as the spread. The growth of an output's wire
-    # under the top's load, which the table cannot follow, widens the bound only on the side to
-    # which it moves the view (an earlier clock-to-output).
+    # Setup and hold are compared slack for slack, the hold through the early view. How much
+    # earlier the early arrival comes at an output than the late one is printed as the spread,
+    # which is the hold that a top would miss with the late view alone. The growth of an output's
+    # wire under the top's load, which the tables cannot follow, widens the bound only on the side
+    # to which it moves the view (an earlier clock-to-output).
     failures = []
     for name in sorted(set(flat) ^ set(model)):
         side = flat if name in flat else model
@@ -106,7 +106,7 @@ def main():
             failures.append((port_class(name, direction), f"an {model[name][0]} in the model", name))
             continue
         model_slack = model[name][1]
-        for kind, reference in (("setup", "setup"), ("hold", "late_hold")):
+        for kind, reference in (("setup", "setup"), ("hold", "hold")):
             if (flat_slack[kind] is None) != (model_slack[kind] is None):
                 side = "flat timing" if flat_slack[kind] is not None else "the model"
                 failures.append((port_class(name, direction), f"{kind} path in {side} only", name))
@@ -133,8 +133,7 @@ def main():
                     for name, difference in differences[kind].items()), reverse=True)[:10]
     print("largest differences:")
     for _, kind, name, difference in worst:
-        reference = "setup" if kind == "setup" else "late_hold"
-        print(f"  {kind:5s} {name:22s} flat {flat[name][1][reference]:9.3f} model {model[name][1][kind]:9.3f}"
+        print(f"  {kind:5s} {name:22s} flat {flat[name][1][kind]:9.3f} model {model[name][1][kind]:9.3f}"
               f" difference {difference:8.3f}")
 
     for kind in differences:

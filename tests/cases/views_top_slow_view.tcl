@@ -1,2 +1,3 @@
-# The fast session reads the slow view, as a view written with both corners loaded would carry.
-set view_lib [file join [file dirname $view_lib] hondo_pd_SS.lib]
+# The fast session reads the slow views, as views written with both corners loaded would carry.
+set late_lib [file join [file dirname $late_lib] hondo_pd_SS_max.lib]
+set early_lib [file join [file dirname $early_lib] hondo_pd_SS_min.lib]

@@ -1,0 +1,389 @@
+Hondo-PD integration
+====================
+
+Hondo-PD is delivered to the top as one hard block, ``hondo_pd``, built in
+ASAP7 on a die of 183.600 x 122.580 um with its long edges north and south
+(*Hondo-PD specification*, Floorplan). It holds 48,369 cells after
+synthesis (run 2) and twelve ``fakeregfile_128x64`` SRAMs. There are two
+revisions. The 900 MHz revision is the routed 870 MHz layout with two cells
+swapped to SLVT (``_61217_`` and ``_72519_``, run 8). Both have the same
+pins, macro placement, clock tree, supply grid and wires, and the top can
+plan one footprint and pick the views of the part it builds.
+
+========================  ============================  ====================================
+item                      870 MHz revision              900 MHz revision
+========================  ============================  ====================================
+layout variant            ``eco6``                      ``eco900``
+``clk_core`` period       1,149 ps                      1,111 ps
+views                     ``make views``, build/views/  ``make views-900``, build/views_900/
+sign-off configuration    signoff/hondo_pd.toml         signoff/hondo_pd_900.toml
+setup slack at SS         +15.8 ps (run 6)              +6.1 ps (run 8)
+hold slack, worst corner  +5.6 ps (run 6)               +5.6 ps (run 8)
+power, static IR drop     72.0 mW, 1.32% (run 6)        72.8 mW, 1.36% (run 6)
+========================  ============================  ====================================
+
+Hand-off views
+--------------
+
+Both targets write the same set of files from the final layout of their
+revision. Each timing view is written in a session for its corner alone,
+from the final database and its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``hondo_pd.gds``
+     - The final layout with fill. The twelve SRAMs are empty cells, since
+       the kit's ``fakeregfile_128x64`` has no layout.
+   * - ``hondo_pd.lef``
+     - The abstract: signal pins on the edges and layers of the pin-order
+       file, the VDD and VSS pins on M9, and obstructions.
+   * - ``hondo_pd_SS_max.lib``, ``hondo_pd_SS_min.lib``
+     - Timing views at SS (0.63 V, 100 C) with the late and the early
+       clock-to-output arrivals.
+   * - ``hondo_pd_FF_max.lib``, ``hondo_pd_FF_min.lib``
+     - The same at FF.
+   * - ``hondo_pd.v``
+     - The netlist without fill, tap and decap cells.
+   * - ``hondo_pd.spef``
+     - Parasitics of the one extraction corner. The kit has one rule set,
+       and the same SPEF serves both timing corners.
+   * - ``hondo_pd_func.sdc``, ``hondo_pd_shift.sdc``
+     - The constraints of each mode, standing alone. They source no other
+       file and keep the specified input drivers, output loads and
+       derates.
+   * - ``hondo_pd.pins``
+     - The pin placement written from the layout, one line a pin with its
+       edge, layer and centre, in order along each edge.
+
+A top reads the ``_max`` and ``_min`` library of one corner together and
+times each corner in a separate session, as ``make views-top`` does. In
+OpenSTA the SS session reads::
+
+    read_liberty -max hondo_pd_SS_max.lib
+    read_liberty -min hondo_pd_SS_min.lib
+
+and the FF session the FF pair. Setup is then taken from the late view and
+hold from the early one.
+
+The timing views leave out the SDC's driving cells, output loads and
+derates. The top sets its drivers and loads at the block's pins and
+applies its derates, which then count once. The clock tree of the block is
+inside the views as the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of ``clk_core`` and ``clk_reg``, and the top must time the block with
+propagated clocks. With an ideal clock the tool would take that insertion
+off the required times, as if the block's registers were clocked at the
+pin. The views hold no arc from an input to an output, since each port
+meets or leaves a register.
+
+``scripts/check_views.py`` stops either target if any delay of the FF view
+is not shorter than the same arc at SS. In run 8 the FF view's 2,682 delay
+arcs lay between 0.519 and 0.653 of the SS ones on both revisions.
+
+The two SDC files are for timing the block alone, with ``hondo_pd.v``,
+``hondo_pd.spef`` and the cell libraries. Their port delays name a register
+inside the block as the reference pin, and a top does not read them. It
+takes the budgets below into its constraints instead. In build/views_900 the
+functional SDC is resolved at 1,111 ps, with
+constraints/hondo_pd_func_900.sdc read after the functional constraints.
+
+Pins
+----
+
+flow/hondo_pd.pins is the pin-order file. Each line places its pins in the
+order listed, evenly over a span of one edge, alternating between the two
+layers named and starting with the first. Pins run west to east on the
+north and south edges and south to north on the west and east edges. Each
+pin is 0.4 um deep from the die edge and as wide as its layer's wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - layers
+     - pins in order
+     - count
+   * - north
+     - 1.8 to 12.9
+     - M5, M7
+     - ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - 33
+   * - north
+     - 14.7 to 89.0
+     - M5, M7
+     - ``prim_in_data[0:255]`` (slot 0)
+     - 256
+   * - north
+     - 89.6 to 94.0
+     - M5, M7
+     - ``prim_in_valid``, ``clk_core``, ``rst_core_n``, ``prim_in_ready``
+     - 4
+   * - north
+     - 94.6 to 168.9
+     - M5, M7
+     - ``prim_in_data[256:511]`` (slot 1)
+     - 256
+   * - north
+     - 169.8 to 182.7
+     - M5, M7
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[0:5]``, ``reg_wdata[0:31]``, ``reg_ack``,
+       ``reg_rdata[0:31]``
+     - 75
+   * - south
+     - 13.23 + 26.19 N to 39.42 + 26.19 N
+     - M5, M7
+     - ``engN_valid``, ``engN_ready``, ``engN_data[0:127]``, engine N
+       under its own column, engine 0 at the west
+     - 6 x 130
+   * - west
+     - 12.96 to 51.84 (SRAM band)
+     - M4, M6
+     - ``l2_in_valid``, ``l2_in_data[0:511]``
+     - 513
+   * - east
+     - 12.96 to 51.84 (SRAM band)
+     - M4, M6
+     - ``l2_out_valid``, ``l2_out_data[0:511]``
+     - 513
+
+Spans are measured from the die's lower left corner. The north spans are
+the fractions in the pin-order file times the die width. The column and
+band positions are those that flow/outline.tcl derives from the
+synthesized netlist (run 2, again in run 9). The block has 2,430 signal
+pins, 624 north, 780 south and 513 on each of the west and east edges, and
+the abstract of the base layout in run 9 has them on these edges and
+layers.
+
+flow/hondo_pd.pins is the source, and ``hondo_pd.pins`` in the views is
+what the layout holds. A check in the views targets compares the LEF and
+the written file with flow/hondo_pd.pins, pin by pin, in edge, layer and
+order. The pins are frozen for the 900 MHz revision, and its sign-off
+checks them against ``eco6`` (the ``[frozen]`` table of
+signoff/hondo_pd_900.toml).
+
+Port budgets
+------------
+
+Each port's outside delay is a share of its clock's period
+(constraints/hondo_pd_func.sdc, and constraints/hondo_pd_shift.sdc in
+``shift``). It is counted from the mean clock arrival at the block's
+registers, not from the clock pin. The ``-min`` delays are 0, and hold
+assumes that data may change at that arrival. The budgets assume
+``BUFx2_ASAP7_75t_L`` driving each input, 5 fF on each output and 10 fF on
+``eng*_valid`` and ``eng*_data``. The block keeps the period less the
+outside delay and the setup uncertainty.
+
+=========================================================  ==============  =====  ===========  ===========
+ports                                                      clock           share  at 1,149 ps  at 1,111 ps
+=========================================================  ==============  =====  ===========  ===========
+``prim_in_*`` in, ``prim_in_ready`` out                    ``clk_core``    45%    517.05 ps    499.95 ps
+``eng*_ready`` in, ``eng*_valid``, ``eng*_data`` out       ``clk_core``    55%    631.95 ps    611.05 ps
+``l2_in_*`` in, ``l2_out_*`` out                           ``clk_core``    40%    459.60 ps    444.40 ps
+``scan_en``, ``scan_in[0:14]`` in, ``scan_out[0:14]`` out  ``clk_core``    40%    459.60 ps    444.40 ps
+``reg_*`` in and out                                       ``clk_reg``     50%    5,000 ps     5,000 ps
+``scan_in[15]`` in, ``scan_out[15]`` out                   ``clk_reg``     40%    4,000 ps     4,000 ps
+all ports in ``shift``                                     each at 10 ns   40%    4,000 ps     4,000 ps
+=========================================================  ==============  =====  ===========  ===========
+
+Clocks
+------
+
+============  ==================  =========  ====================  =================  ================
+clock         pin                 mode       period                setup uncertainty  hold uncertainty
+============  ==================  =========  ====================  =================  ================
+``clk_core``  north centre, M7    ``func``   1,149 ps or 1,111 ps  34.5 ps            8 ps
+``clk_core``  north centre, M7    ``shift``  10 ns                 300 ps             8 ps
+``clk_reg``   north east end, M5  both       10 ns                 300 ps             8 ps
+============  ==================  =========  ====================  =================  ================
+
+The two clocks are asynchronous. Only the register port crosses between
+them, through two-flop synchronizers and qualified data bounded at 1.0 ns
+inside the block (constraints/hondo_pd_common.sdc). The top needs no
+relation between them. The setup uncertainty of ``clk_core`` is 3% of
+1,149 ps rounded up, and the 900 MHz revision keeps the same 34.5 ps
+because the limits file asks for it at any period
+(constraints/hondo_pd_func_900.sdc).
+
+``clk_core`` drives one balanced tree of LVT buffers. ``make check-final``
+measured the mean register arrival at 308.6 ps after the pin at SS and
+181.5 ps at FF, over 11,503 registers, on round 3's layout (run 5). The
+3,986 port registers lie within +37.3 ps (SS) and +25.2 ps (FF) of the mean
+on ``eco6`` and on ``eco900`` (run 6). The tree is frozen between the
+revisions, and these figures hold for both.
+
+The port budgets assume that the neighbours' registers see the clock at the
+block's mean register arrival. The top must balance to it, which means its
+tree reaches the block's ``clk_core`` pin earlier than the neighbours'
+registers by the block's insertion delay, at each corner. Whatever the top
+misses comes off the port budgets one for one. The clock-tree arcs of the
+views carry the insertion, and a top timed with propagated clocks shows the
+result. The same holds for ``clk_reg``, whose 5 ns budgets leave ample room.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and active low. Each passes a
+two-flop synchronizer in the domain of its clock, assertion included, which
+lets the flops be scan flops with a synchronous reset. A reset takes effect
+from the third rising edge of its clock after the pin falls and ends on the
+third rising edge after the pin rises (*Hondo-PD interface*, Resets). Its
+clock must therefore run during the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - clears
+     - outputs during reset
+   * - ``rst_core_n``
+     - ``clk_core``
+     - the binning pipeline, write buffers, FIFO pointers, output stages,
+       throttle, setup registers, counters, sequence number and the core
+       side of the register bridge
+     - ``prim_in_ready`` and all ``engN_valid`` low
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - the ``clk_reg`` side of the register bridge
+     - ``reg_ack`` low
+
+Each reset must be held low for at least 5 ``clk_reg`` cycles plus 3
+``clk_core`` cycles, 54 ns at the nominal clocks of either revision. That
+covers the reset's synchronizer and the crossing of the request and the
+completion into the other domain (*Hondo-PD specification*, Reset). Inside
+the block each reset pin is bounded at 1.0 ns to its synchronizer with no
+hold check (constraints/hondo_pd_common.sdc). Neither reset acts on the L2
+stages.
+
+Scan
+----
+
+All flops are on 16 chains. Chains 0 to 14 are clocked by ``clk_core``
+and chain 15 by ``clk_reg``, and no chain changes clock. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en``
+must be 0 in functional use, where it is timed as a ``clk_core`` input with
+the 40% budget above.
+
+=======  ============  ==========  =================================
+chains   clock         flops each  pins
+=======  ============  ==========  =================================
+0 to 13  ``clk_core``  766         ``scan_in[N]``, ``scan_out[N]``
+14       ``clk_core``  767         ``scan_in[14]``, ``scan_out[14]``
+15       ``clk_reg``   70          ``scan_in[15]``, ``scan_out[15]``
+=======  ============  ==========  =================================
+
+The lengths come from the chain stitch at placement in run 9's rebuild,
+whose stages matched those of runs 3 to 6. The chains hold 11,561 flops in
+all. ``make scan-shift`` on the final layouts found the longest chain at
+767 flops and checked 14,007 bits (runs 6 and 8), which agrees with these
+lengths. A full load takes 767 cycles, 7.67 us at 100 MHz.
+
+The ASAP7 scan flop ``SDFH`` has only an inverted output (``QN``), and
+each flop inverts the stream. A chain inverts when its flops and inverters
+are odd in number. With no inverter on a chain, chain 14 inverts and the
+others do not. ``make scan-shift`` traces the polarity of each chain on the
+final database and shifts a stream through all 16 chains with it. The test
+program must use the same polarities.
+
+L2 return bus
+-------------
+
+The 512-bit L2 return bus enters on the west edge and leaves on the east
+edge in the same bit order, and each bit runs straight across over the SRAM
+band. ``l2_out_valid`` equals ``l2_in_valid`` two ``clk_core`` cycles
+earlier, and the data follow with it. Between beats ``l2_out_data`` holds
+the last beat. The latency is fixed at two cycles, and the bus has no
+ready. Neither reset acts on the two stages, and beats pass through a reset
+of the block unchanged (*Hondo-PD interface*, L2 return bus). Both sides have the 40%
+budget, 459.60 ps at 870 MHz and 444.40 ps at 900 MHz.
+
+Power
+-----
+
+VDD and VSS enter on M9. The upper straps are those of flow/pdn.tcl, which
+the first ECO round built again with the same straps and smaller via stacks
+(flow/eco_pdn.tcl):
+
+=====  ==========  ======  =======  ===========  ====================================
+layer  direction   width   spacing  pitch a net  use
+=====  ==========  ======  =======  ===========  ====================================
+M9     vertical    1.6 um  1.2 um   10.8 um      supply pins, VDD and VSS alternating
+M8     horizontal  1.6 um  1.2 um   10.8 um      straps inside the block, no pins
+=====  ==========  ======  =======  ===========  ====================================
+
+The abstract of the base layout (run 9) has 17 M9 pins a net, each running
+over the core height from y = 2.15 um to 120.43 um. Below M8 the grid has
+M5 straps over the core and over the SRAMs, and M1 and M2 followpins.
+
+Static IR drop is at most 3% per rail for the chip, 21 mV at the 0.7 V of
+the typical corner where sign-off takes power. The drops of the block and
+of the top add, and the 3% is shared between the levels. Sign-off feeds
+each net of the block at its M9 pins. The top may drop the rest between
+its supply and those pins.
+
+=======================  ===================================  ================
+figure                   870 MHz                              900 MHz
+=======================  ===================================  ================
+power (run 6)            72.0 mW, 53.2 mW of it in the SRAMs  72.8 mW
+block's IR drop (run 6)  1.32% (9.23 mV)                      1.36% (9.50 mV)
+left for the top         1.68% (11.77 mV)                     1.64% (11.50 mV)
+=======================  ===================================  ================
+
+A top that may carry either revision plans with 1.64%. The power includes
+3 mW for each SRAM on top of the switching power in its Liberty
+(signoff/hondo_pd.limits.toml), and a chip-level IR analysis must use the
+same 3 mW a macro to agree with the block's figure.
+
+Routing over the block
+----------------------
+
+Inside the block signals use M2 to M7 (``MIN_ROUTING_LAYER`` and
+``MAX_ROUTING_LAYER`` in flow/config.mk), M1 carries cell pins and
+followpins, and M8 and M9 carry power. The abstract is written with its
+occupied layers bloated, and it obstructs M1 to M9 over the whole outline.
+The top therefore routes no signal over the block and goes around it. The
+L2 bus crosses the block through its own pins. The top reaches the supply
+at the M9 pins.
+
+Limits of the views
+-------------------
+
+``make views-top`` and ``make views-top-900`` time a top that holds the
+block as its views alone against flat timing of the final database, one
+corner a session at SS and at FF, with the same clocks, zero port delays,
+the SDC's output loads and propagated clocks (scripts/views_top.tcl).
+scripts/views_top_compare.py then requires every port's setup and hold
+slack through the views to lie within 2 ps of flat timing. At an output the
+bound widens by the growth of the output's wire under the top's load, on
+the side to which that growth moves the view. On the base layout (run 9)
+the late views passed this bound at both corners.
+
+The views have these limits:
+
+- A clock-to-output table follows only the load curve of the cell that
+  drives the output. The delay that the top's load adds along the wire from
+  that cell to the pin is outside it, and the view reads such an output
+  early by up to that growth. This is optimistic for setup and pessimistic
+  for hold. On the base layout (run 9) the view's setup slack exceeded flat
+  timing by up to 3.9 ps at ``eng*_data``, 6.6 ps at ``l2_out_data`` and
+  17.4 ps at ``scan_out``, whose wires grew by up to 18.8 ps.
+- The early (``_min``) library is written from the late one. Its
+  clock-to-output tables are the late tables moved by the difference
+  between the late and the early arrival that was measured on the layout at
+  zero load, and its transition tables are the late ones.
+- The SRAM has a typical-only model, which the block's constraints derate
+  by 10% at every corner. No port path passes through an SRAM, since the
+  engine outputs come from the skid flops, but the block's internal
+  figures that rest on the SRAM are estimates, and so are the power and
+  IR-drop figures.
+- DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
+  layout in 21 draws (run 7), and on one draw of 50 windows of the 900 MHz
+  layout (run 8). The SRAMs are black boxes in the GDS.
+- The views written before the early libraries had one clock-to-output
+  table for each edge, filled with the late arrival. A top took it for hold
+  as well, which was optimistic by up to 305.6 ps at SS and 219.8 ps at FF
+  at ``eng*_data`` (base layout, run 9). The ``_min`` libraries remove that
+  error, and views from those earlier runs must not be used.

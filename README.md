@@ -176,10 +176,12 @@ Other targets:
 | `make eco-slew-bad` | the slew and hold round's three checks (missing or non-empty violation report, a net left without wires) on bad inputs (`flow/eco_slew_bad.tcl`), each of which must stop it |
 | `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
 | `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps and the setup uncertainty of constraints/hondo_pd_func_900.sdc (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml, the final checks and the scan shift (`scan-shift-900`); its hand-off views under build/views_900 |
-| `make views` | LEF abstract, Liberty at SS and FF (one corner a session, without the SDC's driving cells on the inputs and loads on the outputs), netlist, SDC, GDS and SPEF of the 870 MHz revision's final layout under build/views |
-| `make views-bad` | the views' driving-cell and load checks on bad inputs (the SDC's drivers kept, then its loads kept), each of which must stop it |
-| `make views-top`, `views-top-900` | a top that holds the block as its views alone, timed one corner a session against flat timing of the final database (`scripts/views_top.tcl`), and the two compared port by port (`scripts/views_top_compare.py`); they read the views as `make views` and `make views-900` left them |
-| `make views-top-bad` | the comparison on a bad input (the FF session reads the SS view), which must fail on the primitive inputs |
+| `make views` | the hand-off set of the 870 MHz revision under build/views: GDS, LEF abstract, Liberty at SS and FF with late (`_max`) and early (`_min`) clock-to-output arrivals (one corner a session, without the SDC's driving cells, loads and derates), netlist, SPEF, an SDC for each mode that stands alone (`flow/views_sdc.tcl`), and the pin-order file written from the layout, checked against flow/hondo_pd.pins with the LEF (`scripts/check_pin_order.py`) |
+| `make views-bad` | the views' driving-cell and load checks on bad inputs (the SDC's drivers kept, then its loads kept), each of which must stop it, and the SDC check on the functional SDC without its loads |
+| `make views-top`, `views-top-900` | a top that holds the block as its late and early views alone, timed one corner a session against flat timing of the final database (`scripts/views_top.tcl`), and the two compared port by port for setup and hold (`scripts/views_top_compare.py`); they read the views as `make views` and `make views-900` left them |
+| `make views-top-bad` | the comparison on two bad inputs: the FF session reads the SS views, which must fail on the primitive inputs, and it reads the late view for early paths too, which must fail on the hold of the engine outputs |
+| `make pin-order-bad`, `pin-order-cases` | the pin-order check on the written file of build/views with two bits swapped, and on a 14-pin case in tests/cases/pin_order, each bad input of which must fail |
+| `make unit-picture`, `unit-picture-900` | a placement map of the final layout with each unit in its own colour, the SRAMs and the pin groups (`scripts/unit_map.tcl`, `scripts/unit_picture.py`) |
 | `make -j2 drc-coverage` | sign-off's DRC on the final GDS at seeds 1 to 20, each with its own folder, and the share of the die and of the rows that their windows and sign-off's own cover (`scripts/drc_coverage.py`); `make drc-coverage-bad` gives it a failed report, on which it must stop |
 | `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
@@ -197,4 +199,5 @@ Builds go under `build/`.
   main sizes and margins derived.
 - doc/interface.rst: ports, formats, registers, handshakes and resets.
 - doc/design_review.rst: the review findings and the tests that cover them.
+- doc/integration.rst: what the top-level owner receives, and how to use it.
 - runs/runs.rst: the table of runs, with a record of each.
