@@ -17,9 +17,9 @@ layout variant            ``eco6``                      ``eco900``
 ``clk_core`` period       1,149 ps                      1,111 ps
 views                     ``make views``, build/views/  ``make views-900``, build/views_900/
 sign-off configuration    signoff/hondo_pd.toml         signoff/hondo_pd_900.toml
-setup slack at SS         +15.8 ps (run 6)              +6.1 ps (run 8)
-hold slack, worst corner  +5.6 ps (run 6)               +5.6 ps (run 8)
-power, static IR drop     72.0 mW, 1.32% (run 6)        72.8 mW, 1.36% (run 6)
+setup slack at SS         +15.8 ps (runs 6 and 10)      +6.1 ps (runs 8 and 10)
+hold slack, worst corner  +5.6 ps (runs 6 and 10)       +5.6 ps (runs 8 and 10)
+power, static IR drop     72.0 mW, 1.32% (runs 6, 10)   72.8 mW, 1.36% (run 6)
 ========================  ============================  ====================================
 
 Hand-off views
@@ -79,8 +79,11 @@ pin. The views hold no arc from an input to an output, since each port
 meets or leaves a register.
 
 ``scripts/check_views.py`` stops either target if any delay of the FF view
-is not shorter than the same arc at SS. In run 8 the FF view's 2,682 delay
-arcs lay between 0.519 and 0.653 of the SS ones on both revisions.
+is not shorter than the same arc at SS. In run 10 the 2,682 delay arcs of
+the FF views lay between 0.522 and 0.660 of the SS ones, late and early
+alike, on both revisions. The early tables lie 8 to 307 ps below the late
+ones at SS and 4 to 209 ps at FF, the most at ``eng*_data``, whose skid
+buffer selects among three entries on the way to the pin (run 10).
 
 The two SDC files are for timing the block alone, with ``hondo_pd.v``,
 ``hondo_pd.spef`` and the cell libraries. Their port delays name a register
@@ -153,10 +156,10 @@ pin is 0.4 um deep from the die edge and as wide as its layer's wire.
 Spans are measured from the die's lower left corner. The north spans are
 the fractions in the pin-order file times the die width. The column and
 band positions are those that flow/outline.tcl derives from the
-synthesized netlist (run 2, again in run 9). The block has 2,430 signal
-pins, 624 north, 780 south and 513 on each of the west and east edges, and
-the abstract of the base layout in run 9 has them on these edges and
-layers.
+synthesized netlist (run 2, again in runs 9 and 10). The block has 2,430
+signal pins, 624 north, 780 south and 513 on each of the west and east
+edges. The abstracts and the written pin-order files of both final layouts
+have every pin on its edge and layer and in its order (run 10).
 
 flow/hondo_pd.pins is the source, and ``hondo_pd.pins`` in the views is
 what the layout holds. A check in the views targets compares the LEF and
@@ -208,12 +211,22 @@ relation between them. The setup uncertainty of ``clk_core`` is 3% of
 because the limits file asks for it at any period
 (constraints/hondo_pd_func_900.sdc).
 
-``clk_core`` drives one balanced tree of LVT buffers. ``make check-final``
-measured the mean register arrival at 308.6 ps after the pin at SS and
-181.5 ps at FF, over 11,503 registers, on round 3's layout (run 5). The
-3,986 port registers lie within +37.3 ps (SS) and +25.2 ps (FF) of the mean
-on ``eco6`` and on ``eco900`` (run 6). The tree is frozen between the
-revisions, and these figures hold for both.
+``clk_core`` drives one balanced tree of LVT buffers. Its mean arrival at
+the 11,503 registers is 308.6 ps after the pin at SS and 181.5 ps at FF,
+and the 3,986 port registers lie within +37.3 ps (SS) and +25.2 ps (FF) of
+it. The mean arrival of ``clk_reg`` at its 70 registers is 62.0 ps at SS
+and 36.6 ps at FF, with its 66 port registers within 0.9 ps (``make
+check-final`` on ``eco6`` and ``eco900``, runs 6 and 10). The tree is
+frozen between the revisions, and these figures hold for both. The
+views' clock-tree arcs give the spread of the insertion from the pin to
+every clock sink, SRAMs and clock gates included (run 10, ``eco6``):
+
+============  ==================  ==================
+clock         SS, rise (min/max)  FF, rise (min/max)
+============  ==================  ==================
+``clk_core``  194.5 / 318.4 ps    109.7 / 193.7 ps
+``clk_reg``   51.7 / 56.1 ps      31.1 / 34.1 ps
+============  ==================  ==================
 
 The port budgets assume that the neighbours' registers see the clock at the
 block's mean register arrival. The top must balance to it, which means its
@@ -275,18 +288,16 @@ chains   clock         flops each  pins
 15       ``clk_reg``   70          ``scan_in[15]``, ``scan_out[15]``
 =======  ============  ==========  =================================
 
-The lengths come from the chain stitch at placement in run 9's rebuild,
-whose stages matched those of runs 3 to 6. The chains hold 11,561 flops in
-all. ``make scan-shift`` on the final layouts found the longest chain at
-767 flops and checked 14,007 bits (runs 6 and 8), which agrees with these
-lengths. A full load takes 767 cycles, 7.67 us at 100 MHz.
+The lengths are those that ``make scan-shift`` traced on the final
+layouts (build/scan/chains.txt, run 10). The chains hold 11,561 flops in
+all, and the shift checked 14,007 bits through them (runs 6, 8 and 10). A full load takes 767 cycles, 7.67 us at 100 MHz.
 
 The ASAP7 scan flop ``SDFH`` has only an inverted output (``QN``), and
 each flop inverts the stream. A chain inverts when its flops and inverters
 are odd in number. With no inverter on a chain, chain 14 inverts and the
-others do not. ``make scan-shift`` traces the polarity of each chain on the
-final database and shifts a stream through all 16 chains with it. The test
-program must use the same polarities.
+others do not, which the trace of run 10 confirms. ``make scan-shift``
+shifts a stream through all 16 chains with these polarities, and the test
+program must use the same.
 
 L2 return bus
 -------------
@@ -314,8 +325,8 @@ M9     vertical    1.6 um  1.2 um   10.8 um      supply pins, VDD and VSS altern
 M8     horizontal  1.6 um  1.2 um   10.8 um      straps inside the block, no pins
 =====  ==========  ======  =======  ===========  ====================================
 
-The abstract of the base layout (run 9) has 17 M9 pins a net, each running
-over the core height from y = 2.15 um to 120.43 um. Below M8 the grid has
+The abstracts of both final layouts (run 10) have 18 M9 pin shapes a net,
+each running over the core height from y = 2.15 um to 120.43 um. Below M8 the grid has
 M5 straps over the core and over the SRAMs, and M1 and M2 followpins.
 
 Static IR drop is at most 3% per rail for the chip, 21 mV at the 0.7 V of
@@ -358,8 +369,20 @@ the SDC's output loads and propagated clocks (scripts/views_top.tcl).
 scripts/views_top_compare.py then requires every port's setup and hold
 slack through the views to lie within 2 ps of flat timing. At an output the
 bound widens by the growth of the output's wire under the top's load, on
-the side to which that growth moves the view. On the base layout (run 9)
-the late views passed this bound at both corners.
+the side to which that growth moves the view. Both revisions passed at
+both corners in run 10:
+
+==========  ======  ==============================  ==============================  ==============
+revision    corner  setup, model minus flat (ps)    hold, model minus flat (ps)     wire growth
+==========  ======  ==============================  ==============================  ==============
+870 MHz     SS      -0.00 to +15.32, median +0.44   -15.12 to +0.36, median -0.42   up to 17.2 ps
+870 MHz     FF      -0.00 to +15.76, median +0.45   -15.72 to +0.00, median -0.46   up to 16.7 ps
+900 MHz     SS      -0.00 to +15.32, median +0.44   -15.12 to +0.36, median -0.42   up to 17.2 ps
+900 MHz     FF      -0.00 to +15.76, median +0.45   -15.72 to +0.00, median -0.46   up to 16.7 ps
+==========  ======  ==============================  ==============================  ==============
+
+The largest differences are at ``scan_out``, whose long wires to the north
+edge grow most under the top's load. Every input agrees to the rounding.
 
 The views have these limits:
 
@@ -367,9 +390,9 @@ The views have these limits:
   drives the output. The delay that the top's load adds along the wire from
   that cell to the pin is outside it, and the view reads such an output
   early by up to that growth. This is optimistic for setup and pessimistic
-  for hold. On the base layout (run 9) the view's setup slack exceeded flat
-  timing by up to 3.9 ps at ``eng*_data``, 6.6 ps at ``l2_out_data`` and
-  17.4 ps at ``scan_out``, whose wires grew by up to 18.8 ps.
+  for hold. In run 10 the views' setup slack exceeded flat timing by up to
+  3.3 ps at ``eng*_data``, 4.6 ps at ``l2_out_data`` and 15.8 ps at
+  ``scan_out``.
 - The early (``_min``) library is written from the late one. Its
   clock-to-output tables are the late tables moved by the difference
   between the late and the early arrival that was measured on the layout at
@@ -381,9 +404,11 @@ The views have these limits:
   IR-drop figures.
 - DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
   layout in 21 draws (run 7), and on one draw of 50 windows of the 900 MHz
-  layout (run 8). The SRAMs are black boxes in the GDS.
+  layout (runs 8 and 10). The SRAMs are black boxes in the GDS.
 - The views written before the early libraries had one clock-to-output
   table for each edge, filled with the late arrival. A top took it for hold
   as well, which was optimistic by up to 305.6 ps at SS and 219.8 ps at FF
   at ``eng*_data`` (base layout, run 9). The ``_min`` libraries remove that
-  error, and views from those earlier runs must not be used.
+  error, and views from those earlier runs must not be used. Read for early
+  paths too, the late view still fails the comparison by up to 208 ps at
+  ``eng*_data`` at FF (``make views-top-bad``, run 10).

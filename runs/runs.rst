@@ -118,3 +118,15 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (base flow's global route)
      - 0 router markers after round 2's full route
      - 58.2%
+   * - 10
+     - r10_release.rst
+     - No change to the layouts: rounds 3 to 6 and the 900 MHz round on run 9's folder, SIGNOFF
+       PASS at both clocks at ec766e8 with the die-area goal; the hand-off set with early views,
+       compared with flat timing for setup and hold; the release rebuild from an empty folder,
+       not ended in the run
+     - +15.8 ps (870 MHz), +6.1 ps (900 MHz), sign-off
+     - 0
+     - +5.6 ps
+     - 0 (round 2)
+     - 0 router markers; sign-off DRC clean in 50 windows at each clock
+     - 58.2%

@@ -12,33 +12,38 @@ two cycles. The block is one flat level in ASAP7, about 48,000 cells and
 twelve `fakeregfile_128x64` SRAMs, built for 870 MHz and taken to 900 MHz
 by a timing ECO on the routed database.
 
-![run 6, the 870 MHz revision's final layout](runs/r06_eco5.png)
+![the 870 MHz revision's final layout by unit, run 10](runs/r10_units.png)
+
+The picture is the final layout of the 870 MHz revision as a placement map
+(`make unit-picture`, run 10): the input stage and binning lanes in blues
+along the north edge, the register port in purple at the north-east
+corner, the six engine columns with their output stages in the darker
+shade along the south edge, the twelve SRAMs in the band across the
+middle, L2 stages A (red, west) and B (dark red, east), the skew throttle
+in black and the pin groups as bars on the edges. runs/r10_release.rst
+has the legend.
 
 ## Status
 
-Both revisions are **signed off**. The **870 MHz** revision: `make signoff`
-on the layout of the variant `eco6` gives **SIGNOFF PASS hondo_pd** (29
-groups pass, the record's figures within 2% of runs/signoff.csv) at commit
-43bbaf4, and the project's own final checks and the scan shift pass. Run 6
-(commit f955b09's layout) had given the same with `--record`, and with the
-release bars (`--release`). The **900 MHz** revision: `make signoff-900` on
-the layout of the variant `eco900` gives **SIGNOFF PASS hondo_pd_900** (30
-groups pass, [frozen] among them) at commit fd16f59, with its final checks
-and scan shift passing (run 8). Its setup uncertainty is the limits file's
-34.5 ps, which is more than the 3% of the period (33.3 ps) that the
-requirements give. The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6,
-outline 183.6 x 122.6 um).
+Both revisions are **signed off**, and were signed off again at commit
+ec766e8 in run 10 (runs/r10_release.rst), with the limits' new goal on the
+die area. The layouts were rebuilt from committed files on this machine's
+kept build folder, with the same stage hashes as at the commit of this
+README.
 
-- **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): setup +15.8 ps,
-  hold +5.6 ps, no pin over the 320 ps slew limit at any corner, DRC clean
-  in the windows that the deck ran, LVS, equivalence and the rest pass.
+- **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): **SIGNOFF PASS
+  hondo_pd**, 29 groups pass, with `make check-final` and `make scan-shift`
+  passing. Setup +15.8 ps at 1,149 ps, hold +5.6 ps.
 - **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, two
-  threshold-voltage swaps on the 870 MHz layout in one ECO round): setup
-  +6.1 ps at 1,111 ps with 34.5 ps of uncertainty, hold +5.6 ps, and the
-  same groups pass.
+  threshold-voltage swaps on the 870 MHz layout in one ECO round):
+  **SIGNOFF PASS hondo_pd_900**, 30 groups pass ([frozen] among them),
+  with `make check-final-900` and `make scan-shift-900` passing. Setup
+  +6.1 ps at 1,111 ps with the limits' 34.5 ps of uncertainty, hold
+  +5.6 ps.
 
-The layout is the placed and routed design of run 3 (commit 7b62f25's
-flow) taken through seven ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst,
+The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x
+122.6 um). The layout is the placed and routed design of the base flow
+taken through seven ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst,
 runs/r06_eco5.rst): round 1 repair and a full new route; round 2 a split of
 the slow nets and a full new route; round 3 one threshold-voltage swap at
 1,149 ps for setup; round 4 three swaps of slow nets' drivers; rounds 5 and
@@ -48,101 +53,95 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 
 | target | limit | 870 MHz (`eco6`) | 900 MHz (`eco900`) | source |
 |---|---|---|---|---|
-| `clk_core` setup at SS, `func` | slack >= 0 | +15.8 ps at 1,149 ps | +6.1 ps at 1,111 ps | sign-off, runs 6 and 8 |
-| hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 6 |
-| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 6 |
-| clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 6 |
-| slew | 320 ps | no pin over at any corner (run 5: 1 pin, 335 ps at SS) | none over | sign-off, run 6 |
-| detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 and 6) | the same wires | runs 5 and 6 |
+| `clk_core` setup at SS, `func` | slack >= 0 | +15.8 ps at 1,149 ps | +6.1 ps at 1,111 ps | sign-off, run 10 |
+| hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 10 |
+| die area | 22,505 to 22,506 um2 | 22,505.688 um2 | 22,505.688 um2 | sign-off, run 10 |
+| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 10 |
+| clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 10 |
+| slew | 320 ps | no pin over at any corner | none over | sign-off, run 10 |
+| detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 and 6) | the same wires | runs 5, 6 and 10 |
 | global route overflow | none | 0 on every layer (33.1% used), round 2 | the same wires | run 5 |
-| DRC | none | clean in sign-off's 50 windows; clean in 20 more draws of 50, which with them cover 98.8% of the rows' area | clean in 50 windows | sign-off, run 6; `drc-coverage`, run 7 |
-| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 6 |
-| RTL match, gate simulation | pass | pass | pass | sign-off, run 6 |
-| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 6 |
-| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 6 |
-| IR drop | 3% | 1.32% (9.23 mV) | 1.36% (9.50 mV) | sign-off, run 6 |
-| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 6 |
-| throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench |
-| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench |
-| coverage | 90% of lines and branches | 100% and 100% | | sign-off |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off; review draws, runs 7 and 9 |
-| cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count (run 4) | | sign-off |
-| SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 6 |
+| DRC | none | clean in sign-off's 50 windows; clean in 20 more draws of 50, which with them cover 98.8% of the rows' area | clean in 50 windows | sign-off, run 10; `drc-coverage`, run 7 |
+| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 10 |
+| RTL match, gate simulation | pass | pass | pass | sign-off, run 10 |
+| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 10 |
+| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 10 |
+| IR drop | 3% | 1.32% (9.23 mV) | 1.36% (9.50 mV) | sign-off, run 10 |
+| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 10 |
+| throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench, run 10 |
+| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench, run 10 |
+| coverage | 90% of lines and branches | 100% and 100% | | sign-off, run 10 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 10; review draws, runs 7 and 9 |
+| cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count | | sign-off, run 10 |
+| SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 10 |
+| views against flat timing | every port within 2 ps beside its wire, setup and hold | pass at SS and FF | pass at SS and FF | `views-top`, `views-top-900`, run 10 |
 
-Figures come from run 6 (runs/r06_eco5.rst): the 870 MHz and 900 MHz
-sign-offs of commit f955b09's layouts, with the two stale slew rows taken
-out of signoff/pending (the commit that adds runs/r06_eco5.rst), both recorded in
-runs/signoff.csv, and the final checks and scan shifts on the same
-layouts. Function figures come from the same sign-off runs.
-Run 7 (runs/r07_rebuild.rst) repeated both sign-offs on the same layouts
-at commit 43bbaf4, with the two new bench runs, and gave the same setup,
-hold, power and IR figures; its final checks and scan shifts passed.
-Run 8 (runs/r08_eco900.rst) ran the 900 MHz round again with 34.5 ps of
-setup uncertainty. It chose the same two swaps, and its sign-off at commit
-fd16f59 gave setup +6.1 ps, with every other figure as in run 6, and
-SIGNOFF PASS, also with the release bars; `--record` renewed the figure.
-Run 9 (runs/r09_new_machine.rst) rebuilt from committed files on a new
-machine with an empty build folder. Every stage that it reached matched
-runs 3 to 6 (synthesis to round 2), but it could not reach the final layouts in
-the time it had, so no sign-off has run at the commits since fd16f59.
-Those commits change the bench, the views and the views' targets, and no
-stage's inputs. CI (`.ci/run` from a fresh clone with an empty HOME)
-passed on d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9).
+Every figure of run 10 equals that of runs 6 and 8, which first signed off
+these layouts (commits 43bbaf4 and fd16f59). Run 7 had rebuilt the 870 MHz
+revision from a fresh clone with an empty build folder in 6 h 34 min on
+eight threads, to the same figures.
 
-Closed at both clocks: every sign-off group, and the project's own checks
-(SLVT share, utilization, port-register window) and the scan shift.
-`make signoff` from a fresh clone of 4a788af with an empty build folder
-ran end to end in 6 h 34 min on eight threads (run 7, 09:10 to 15:44 UTC),
-through three full detailed routes, to **SIGNOFF PASS hondo_pd** (29
-groups) with the final checks and the scan shift passing. Every stage's
-DEF from the base flow to round 6 was identical to the one that these
-figures come from, and so were the sign-off's setup, hold, power and IR
-figures. `make signoff-900` followed in the same clone at 16:07 UTC with
-SIGNOFF OPEN on the uncertainty alone, before run 8 raised it. The
-stall loop is proved free of overflow at `WB_DEPTH` 2 and 6 and in order
-on two engine columns, and the register bridge is proved against resets
-of either side.
+## Release 1.0
+
+Release 1.0 is **not yet made**. Its rebuild from a fresh clone with an
+empty build folder (`make signoff`, then `make signoff-900`) started from
+commit 4bf5372, whose stage hashes equal this commit's, in run 10 at 23:18
+UTC on 2026-12-25. At this commit it had reached the base flow's detailed route (01:00 UTC). The rebuild, the views and their
+comparisons of that run, and CI on the release commit are what remain.
+
+The hand-off of each revision is `make views` (870 MHz, build/views) or
+`make views-900` (900 MHz, build/views_900), written from its final layout.
+doc/integration.rst describes it for the top-level owner.
+
+| file | contents |
+|---|---|
+| `hondo_pd.gds` | the final layout (the SRAMs are empty cells) |
+| `hondo_pd.lef` | abstract: signal pins on the edges and layers of the pin-order file, VDD and VSS on M9, obstructions |
+| `hondo_pd_SS_max.lib`, `hondo_pd_SS_min.lib` | timing view at SS with the late and the early clock-to-output arrivals |
+| `hondo_pd_FF_max.lib`, `hondo_pd_FF_min.lib` | the same at FF |
+| `hondo_pd.v` | netlist without fill, tap and decap cells |
+| `hondo_pd.spef` | parasitics of the kit's one extraction rule set, for both corners |
+| `hondo_pd_func.sdc`, `hondo_pd_shift.sdc` | constraints of each mode, standing alone, with the specified drivers, loads and derates |
+| `hondo_pd.pins` | pin placement written from the layout |
+
+Closed: both sign-offs with every group, the final checks and both scan
+shifts; the views of both signed-off layouts with hold through early
+libraries, each compared with flat timing at SS and FF (run 10); the pin
+order of both abstracts and written pin files against flow/hondo_pd.pins.
 
 Open:
 
+- The release rebuild above has not ended, so no sign-off has run from a
+  clean build folder at this commit, and CI has not run on it.
+- DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
+  layout (21 draws, run 7), not on the whole die, and on one draw of 50
+  windows of the 900 MHz layout.
+- The views' clock-to-output tables follow only the driving cell's load
+  curve, so under the top's load an output reads early by up to its wire's
+  growth (up to 17.2 ps at `scan_out`, run 10). The early views'
+  transition tables are the late ones. doc/integration.rst lists these
+  limits with their figures.
 - The limits file asks at least 34.5 ps of setup uncertainty at any
   period, where the requirements give 3% of the period (33.3 ps at
   1.111 ns). The 900 MHz revision is timed with 34.5 ps, so it meets both;
   the difference stands as a note in signoff/pending.
+- The limits file plans 100,000 cells where the requirements give about
+  50,000; sign-off's size group passes with that figure as a note.
 - `make check-final-bad`: every case fails as it must except the listed
   miss `cell_bloat` (3,000 buffers reach 64.4% utilization, under 70%), so
   the target ends in an error by design.
-- The limits file plans 100,000 cells where the requirements give about
-  50,000; sign-off's size group passes with that figure as a note.
 - Three hold endpoints stay under the ECO's own 8 ps margin (worst +5.6 ps
   at sign-off); sign-off's limit is 0.
 - Mutant draws other than sign-off's (seeds 1 to 8) leave nine survivors
   that no stimulus allowed at the ports shows, as far as the reasoning in
   doc/verification.rst goes. They are listed there and stay in the draws.
-  The two bench runs added for five others passed gate simulation on
-  both netlists in run 7's sign-offs. The setup-write check added to
-  `+test=workload` for seed 7's survivor (commit 2732cdd) has run in the
-  RTL bench, coverage and mutant draws only, not in gate simulation.
-- DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
-  layout (21 draws, run 7), not on the whole die, and on one draw of 50
-  windows of the 900 MHz layout.
-- The hand-off views (`make views`, `make views-900`) are written from the
-  final layouts under build/, which is not committed. They leave out the
-  SDC's input driving cells and, since commit 35c19e6, its output loads,
-  which `write_timing_model` had counted into every clock-to-output
-  table. `scripts/check_views.py` stops the views targets if any delay of
-  the FF view is not shorter than the SS view's. `make views-top` times a
-  top that holds only the views against flat timing. On the base flow's
-  layout (run 9) every port agreed within 2 ps beside its wire, where the
-  views with the loads had read the outputs up to 27.8 ps late at SS.
-  The views of the two signed-off layouts have not been written or
-  compared since, because run 9 did not reach them.
-- A view has one clock-to-output table for each edge, filled with the
-  late arrival, which a top also takes for hold. At `eng*_data` the early
-  arrival comes up to 305.6 ps sooner at SS (219.8 ps at FF, base layout,
-  run 9), so hold at the top through the views is optimistic by that much
-  at those outputs, and a top must time them with the flat database or
-  its own margin.
+
+Built with OpenROAD 26Q2 (OpenROAD-flow-scripts in `$FLOW_HOME` with its
+ASAP7 platform), Yosys 0.69 with read_slang, Verilator 5.046, Icarus
+Verilog 13.0, SymbiYosys 0.68 with Z3 4.13.3, KLayout 0.30.8 and signoff
+1.6d. CI (`.ci/run` from a fresh clone with an empty HOME) passed on
+d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9), and on f933479 in
+9.7 min at its landing.
 
 ## Tools
 
