@@ -36,6 +36,11 @@ at 23:57. ``make signoff`` at ec766e8 took 23 min, with the limits' new goal on 
     SCAN PASS: 16 chains, longest 767 flops, 14007 bits checked
 
 The final checks counted 4,324 SLVT cells of 59,502 (7.3%) on ``eco6`` and 4,326 on ``eco900``.
+With the release bars (``signoff run ... --release``, each with its own ``--out``), both passed
+again, in 20 min each::
+
+    SIGNOFF PASS hondo_pd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hondo_pd_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +217,29 @@ Release rebuild
 
 The release rebuild runs in its own clone under /var/cache, so that its build folder can come back
 to a later session. By 01:00 UTC it had reached the base flow's detailed route, whose first
-iterations gave the same violation counts as run 9's (4,415 after the first).
+iterations gave the same violation counts as run 9's. The base flow reached its GDS at 01:25,
+2 h 7 min after the start (1 h 48 min in run 9, with the sign-offs of this run beside it this
+time), with the same figures as runs 3 to 9::
+
+    tns max -12.79
+    worst slack max -12.79
+    worst slack min -10.74
+    [INFO DRT-0199]   Number of violations = 25672.
+    [INFO DRT-0199]   Number of violations = 4415.
+    [INFO DRT-0199]   Number of violations = 3278.
+    [INFO DRT-0199]   Number of violations = 145.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first lines are the global route's timing (build/flow/grt_timing.txt).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 2828079, with an empty HOME and the PATH alone, passed in
+10.3 min while the release rebuild ran beside it. Its bad-input cases now include the 14-pin
+pin-order case (``make pin-order-cases``).
 
 Not run or unchecked
 --------------------

@@ -41,6 +41,8 @@ README.
   +6.1 ps at 1,111 ps with the limits' 34.5 ps of uncertainty, hold
   +5.6 ps.
 
+Both also pass with the release bars (`--release`, run 10).
+
 The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x
 122.6 um). The layout is the placed and routed design of the base flow
 taken through seven ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst,
@@ -140,8 +142,9 @@ Built with OpenROAD 26Q2 (OpenROAD-flow-scripts in `$FLOW_HOME` with its
 ASAP7 platform), Yosys 0.69 with read_slang, Verilator 5.046, Icarus
 Verilog 13.0, SymbiYosys 0.68 with Z3 4.13.3, KLayout 0.30.8 and signoff
 1.6d. CI (`.ci/run` from a fresh clone with an empty HOME) passed on
-d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9), and on f933479 in
-9.7 min at its landing.
+d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9), on f933479 in
+9.7 min at its landing, and on 2828079 in 10.3 min beside the release
+rebuild (run 10).
 
 ## Tools
 
