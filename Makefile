@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-900 drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
+.PHONY: release release-bars all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-900 drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift scan-shift-900 picture
 
@@ -399,6 +399,29 @@ signoff-900: eco900
 	status=0; \
 	signoff run signoff/hondo_pd_900.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-final-900 scan-shift-900 || status=1; \
+	exit $$status
+
+# RELEASE
+# Every step that a release is judged on, from one build folder, each timed and each run even when
+# one before it fails: both sign-offs with their final checks and scan shifts (one after the other,
+# since both scan shifts write build/scan), both again with the release bars, the hand-off sets
+# and their comparisons with flat timing, the views' bad inputs and the picture.
+RELEASE_STEPS := signoff signoff-900 release-bars views views-900 views-top views-top-900 views-top-bad \
+  views-bad pin-order-bad unit-picture
+
+release:
+	status=0; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "release: $$step started $$(date -u +%FT%TZ)"; \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "release: $$step $$result $$(date -u +%FT%TZ)"; \
+	done; \
+	exit $$status
+
+release-bars: final eco900
+	status=0; \
+	signoff run signoff/hondo_pd.toml --release --out $(BUILD)/signoff/hondo_pd_release || status=1; \
+	signoff run signoff/hondo_pd_900.toml --release --out $(BUILD)/signoff/hondo_pd_900_release || status=1; \
 	exit $$status
 
 # DRC OVER MORE OF THE DIE

@@ -186,6 +186,7 @@ Other targets:
 | `make unit-picture`, `unit-picture-900` | a placement map of the final layout with each unit in its own colour, the SRAMs and the pin groups (`scripts/unit_map.tcl`, `scripts/unit_picture.py`) |
 | `make -j2 drc-coverage` | sign-off's DRC on the final GDS at seeds 1 to 20, each with its own folder, and the share of the die and of the rows that their windows and sign-off's own cover (`scripts/drc_coverage.py`); `make drc-coverage-bad` gives it a failed report, on which it must stop |
 | `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
+| `make release` | every step that a release is judged on, from one build folder: `signoff`, `signoff-900`, both sign-offs again with the release bars (`release-bars`), `views`, `views-900`, `views-top`, `views-top-900`, the views' bad inputs and `unit-picture`, each timed in the log and each run even when one before it fails |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
 | `make report-placed` | worst paths after global placement |
 | `make formal` | stall-loop proofs at `WB_DEPTH` 2 and 6 |
