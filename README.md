@@ -27,9 +27,10 @@ has the legend.
 
 Both revisions are **signed off**, and were signed off again at commit
 ec766e8 in run 10 (runs/r10_release.rst), with the limits' new goal on the
-die area. The layouts were rebuilt from committed files on this machine's
-kept build folder, with the same stage hashes as at the commit of this
-README.
+die area. The layouts were built from committed files on one build folder
+that this machine kept between runs, the base flow and rounds 1 and 2 in
+run 9 and the rest in run 10, with the same stage hashes as at the commit
+of this README.
 
 - **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): **SIGNOFF PASS
   hondo_pd**, 29 groups pass, with `make check-final` and `make scan-shift`
