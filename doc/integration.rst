@@ -402,9 +402,9 @@ The views have these limits:
   engine outputs come from the skid flops, but the block's internal
   figures that rest on the SRAM are estimates, and so are the power and
   IR-drop figures.
-- DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
-  layout in 21 draws (run 7), and on one draw of 50 windows of the 900 MHz
-  layout (runs 8 and 10). The SRAMs are black boxes in the GDS.
+- DRC ran on windows that cover 98.8% of the rows' area of each layout,
+  in 21 draws of 50 windows (run 7 at 870 MHz, run 10 at 900 MHz). The
+  SRAMs are black boxes in the GDS.
 - The views written before the early libraries had one clock-to-output
   table for each edge, filled with the late arrival. A top took it for hold
   as well, which was optimistic by up to 305.6 ps at SS and 219.8 ps at FF

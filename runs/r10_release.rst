@@ -165,6 +165,17 @@ SDC's driving cells kept and with its loads kept, and failed the functional SDC 
 The same comparison on the base flow's layout, run by hand before the final layouts were ready,
 also passed at both corners, and the late view read for early paths failed it by up to 219 ps.
 
+DRC of the 900 MHz layout
+-------------------------
+
+``make -j2 drc-coverage-900`` ran sign-off's deck at seeds 1 to 20 on ``eco900``'s GDS, two at a
+time on three cores, in 1 h 47 min. Every draw passed, with 19,366 to 21,081 markers in the 16 or
+17 rules that stock blocks break too, which sign-off does not judge. With the window of this run's
+own sign-off they cover the same area as run 7's draws on ``eco6``::
+
+    drc_coverage: 17196 of 22506 um2 of the die (76.4%) lie in windows that these runs checked
+    drc_coverage: 16128 of 16327 um2 of the rows (98.8%) lie in windows that these runs checked
+
 Layout picture
 --------------
 
@@ -246,8 +257,7 @@ Not run or unchecked
 
 - The release rebuild had not ended when this record was written, so there is no sign-off from a
   clean build folder at the commits of this run.
-- The DRC draws of run 7 were not repeated. The 900 MHz layout has had only its own sign-off's
-  draw of 50 windows.
+- DRC has not run on the last 1.2% of the rows' area of either layout.
 - The early views' transition tables are the late ones, and the early shift is measured at the
   wire load of the layout, with no load on the port. The comparison shows the resulting error within
   the bound at both corners, and was not made at other loads than 5 fF and 10 fF.

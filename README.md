@@ -64,7 +64,7 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 | slew | 320 ps | no pin over at any corner | none over | sign-off, run 10 |
 | detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 and 6) | the same wires | runs 5, 6 and 10 |
 | global route overflow | none | 0 on every layer (33.1% used), round 2 | the same wires | run 5 |
-| DRC | none | clean in sign-off's 50 windows; clean in 20 more draws of 50, which with them cover 98.8% of the rows' area | clean in 50 windows | sign-off, run 10; `drc-coverage`, run 7 |
+| DRC | none | clean in sign-off's 50 windows; clean in 20 more draws of 50, which with them cover 98.8% of the rows' area | the same: clean in 21 draws, 98.8% of the rows' area | sign-off, run 10; `drc-coverage`, run 7; `drc-coverage-900`, run 10 |
 | LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 10 |
 | RTL match, gate simulation | pass | pass | pass | sign-off, run 10 |
 | changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 10 |
@@ -116,9 +116,8 @@ Open:
 
 - The release rebuild above has not ended, so no sign-off has run from a
   clean build folder at this commit, and CI has not run on it.
-- DRC ran on windows that cover 98.8% of the rows' area of the 870 MHz
-  layout (21 draws, run 7), not on the whole die, and on one draw of 50
-  windows of the 900 MHz layout.
+- DRC ran on windows that cover 98.8% of the rows' area of each layout
+  (21 draws each, runs 7 and 10), not on the whole die.
 - The views' clock-to-output tables follow only the driving cell's load
   curve, so under the top's load an output reads early by up to its wire's
   growth (up to 17.2 ps at `scan_out`, run 10). The early views'
