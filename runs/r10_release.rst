@@ -245,6 +245,20 @@ time), with the same figures as runs 3 to 9::
 
 The first lines are the global route's timing (build/flow/grt_timing.txt).
 
+Round 1 reached its GDS at 03:23, 1 h 58 min after the base flow (1 h 57 min in run 9), and its
+report (build/flow/eco.txt) is byte for byte run 9's::
+
+    ECO cells: 156 added, 4 resized, 0 removed
+    worst slack max 19.23
+    worst slack min 2.93
+    [INFO DRT-0199]   Number of violations = 24224.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+Round 2's full route had given 24,339, 4,124 and 2,930 violations in its first three
+iterations, as in run 9, and was in its fourth when the session ended at about 05:10, so the
+release rebuild stopped in round 2. Its build folder holds every stage up to round 1.
+
 CI
 --
 

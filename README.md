@@ -89,7 +89,7 @@ eight threads, to the same figures.
 Release 1.0 is **not yet made**. Its rebuild from a fresh clone with an
 empty build folder (`make signoff`, then `make signoff-900`) started from
 commit 4bf5372, whose stage hashes equal this commit's, in run 10 at 23:18
-UTC on 2026-12-25. At this commit it had reached the base flow's detailed route (01:00 UTC). The rebuild, the views and their
+UTC on 2026-12-25. The base flow and round 1 matched runs 3 to 9 exactly, and the run was in round 2's full route when the session ended (about 05:10 UTC). The rebuild, the views and their
 comparisons of that run, and CI on the release commit are what remain.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
