@@ -257,7 +257,9 @@ report (build/flow/eco.txt) is byte for byte run 9's::
 
 Round 2's full route had given 24,339, 4,124 and 2,930 violations in its first three
 iterations, as in run 9, and was in its fourth when the session ended at about 05:10, so the
-release rebuild stopped in round 2. Its build folder holds every stage up to round 1.
+release rebuild stopped in round 2. Its build folder holds every stage up to round 1, and its
+clone was moved forward to 97498b2, whose stage hashes are the same, so that ``make release`` can
+go on there from round 2.
 
 CI
 --
