@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
 # One corner a session (HONDO_CORNER WC or BC): with both loaded, the fast timing view gets the
 # slow corner's clock-to-output and hides hold misses at the top. The session reads the final
-# database, the functional constraints and the extracted parasitics, and writes the late (max)
-# Liberty view of that corner and the early and late arrivals at the outputs, from which
-# scripts/views_min.py writes the early (min) view. The WC session also writes the LEF abstract
-# and the netlist. The SDC of each mode comes from flow/views_sdc.tcl.
+# database, the functional constraints and the extracted parasitics, writes the timing model of
+# that corner, and measures the late and early arrival and transition at every output under each
+# load of the model's tables, from which scripts/views_tables.py writes the late (max) and early
+# (min) Liberty views. The WC session also writes the LEF abstract and the netlist. The SDC of each
+# mode comes from flow/views_sdc.tcl.
 #
 # The inputs' driving cell is left out of the timing view: write_timing_model would count it into
 # every arc (the clock port's too), and the top sets its own drivers. 'set_drive 0' does not take
@@ -19,7 +20,7 @@
 # SS. HONDO_VIEWS_LOAD=keep keeps them, the bad input for that check.
 #
 # Derates are left out too. write_timing_model sets them aside while it writes, and the arrivals
-# for the early view must be taken the same way, so the top's own derates apply once.
+# at the outputs are taken the same way, so the top's own derates apply once.
 set corner $::env(HONDO_CORNER)
 set flavor [dict get {WC SS BC FF} $corner]
 set out $::env(HONDO_VIEWS)
@@ -68,41 +69,91 @@ puts "views: no driving cell on the inputs, no load on the outputs, no derate"
 report_worst_slack -max
 report_worst_slack -min
 
-# LATE VIEW
-write_timing_model -library_name hondo_pd_${flavor}_max -cell_name hondo_pd $out/hondo_pd_${flavor}_max.lib
+# TIMING MODEL
+# write_timing_model fills each clock-to-output table from the load curve of the cell that drives
+# the output, as if the wire from that cell to the pin carried no resistance: the growth of that
+# wire's delay under the top's load is missing, up to 17.2 ps at scan_out in run 10. The model is
+# kept under raw/ as the source of the views' other arcs and as a bad input of views-top-bad.
+file mkdir $out/raw
+set model_lib $out/raw/hondo_pd_${flavor}_driver.lib
+write_timing_model -library_name hondo_pd_${flavor}_max -cell_name hondo_pd $model_lib
+
+# LOADS OF THE OUTPUT TABLES
+# The one-dimensional templates over the total output net capacitance, in fF as the SDC's loads.
+# The model picks a template for each output by the strength of its driving cell, and every output
+# is measured at each load of any template.
+set fh [open $model_lib]
+set text [read $fh]
+close $fh
+if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)} $text]} {
+  puts "views: FAIL $model_lib does not give its loads in fF"
+  exit 1
+}
+set loads {}
+set templates 0
+foreach {group body} [regexp -all -inline {lu_table_template\([^)]*\)\s*\{([^\}]*)\}} $text] {
+  if {![regexp {total_output_net_capacitance} $body]} {
+    continue
+  }
+  if {[regexp {variable_2} $body] || ![regexp {index_1\("([^"]*)"\)} $body -> index]} {
+    puts "views: FAIL unexpected output load template '[string trim $body]'"
+    exit 1
+  }
+  foreach value [split $index ,] {
+    lappend loads [string trim $value]
+  }
+  incr templates
+}
+if {$loads eq ""} {
+  puts "views: FAIL no output load template in $model_lib"
+  exit 1
+}
+set loads [lsort -real -unique $loads]
+puts "views: $templates output load templates, measured at $loads fF"
 
 # ARRIVALS AT THE OUTPUTS
-# Late and early arrival at each output for each edge, in ps from the launching clock's edge at the
-# clock port. write_timing_model fills the late view from the late figure, and the early view is the
-# same table moved by the difference.
-set fh [open $out/arrivals_$flavor.txt w]
-puts $fh "# port late_rise early_rise late_fall early_fall (ps)"
-set listed 0
+# At each load, on every output at once: late and early arrival and transition at
+# the pin for each edge, in ps, the arrivals from the launching clock's edge at the clock port.
+# The extracted parasitics are read again after each set_load, since a load set after them is timed
+# on the old reduction of the wire (the model's own figures) until then. scripts/views_tables.py
+# writes the tables of both views from these figures.
 set names {}
 foreach port [all_outputs] {
   lappend names [get_full_name $port]
 }
-foreach port [lsort $names] {
-  set pin [sta::get_port_pin [get_ports $port]]
-  set fields {}
-  foreach edge {rise fall} {
-    foreach bound {max min} {
-      set value [get_property $pin arrival_${bound}_$edge]
-      if {![string is double -strict $value] || abs($value) > 1e20} {
-        set value none
-      } else {
-        set value [format %.5f $value]
+set names [lsort $names]
+set fh [open $out/arrivals_$flavor.txt w]
+puts $fh "# port load(fF) arrival: late_rise early_rise late_fall early_fall;\
+  transition: late_rise early_rise late_fall early_fall (ps)"
+set listed 0
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef $::env(HONDO_SPEF)
+  foreach port $names {
+    set pin [sta::get_port_pin [get_ports $port]]
+    set fields {}
+    foreach quantity {arrival slew} {
+      foreach edge {rise fall} {
+        foreach bound {max min} {
+          set value [get_property $pin ${quantity}_${bound}_$edge]
+          if {![string is double -strict $value] || abs($value) > 1e20} {
+            set value none
+          } else {
+            set value [format %.5f $value]
+          }
+          lappend fields $value
+        }
       }
-      lappend fields $value
     }
+    puts $fh "$port $load [join $fields { }]"
+    incr listed
   }
-  puts $fh "$port [join $fields { }]"
-  incr listed
 }
 puts $fh "end $listed"
 close $fh
+set_load 0 [all_outputs]
 
-set files [list $out/hondo_pd_${flavor}_max.lib $out/arrivals_$flavor.txt]
+set files [list $model_lib $out/arrivals_$flavor.txt]
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $out/hondo_pd.lef
   write_verilog -remove_cells [list {*}[get_lib_cells -quiet */FILLER*] {*}[get_lib_cells -quiet */TAPCELL*] \

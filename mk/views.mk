@@ -3,9 +3,11 @@
 # HAND-OFF VIEWS
 # Each revision's set, written from its final database into its own folder: GDS, LEF abstract,
 # Liberty at SS and FF with late (max) and early (min) arrivals, netlist, SPEF, one SDC for each
-# mode and the pin-order file. The timing views are one corner a session (flow/views.tcl) and the
-# early view is the late one moved by the early arrivals (scripts/views_min.py). The kit has one
-# extraction rule set, so one SPEF serves both corners. scripts/check_views.py stops on any delay
+# mode and the pin-order file. The timing model is written one corner a session (flow/views.tcl),
+# which also measures the late and early arrival and transition at each output under each load of
+# the model's tables, and scripts/views_tables.py writes the output tables of the late and the
+# early view from those figures, the wire to each pin included. The kit has one extraction rule
+# set, so one SPEF serves both corners. scripts/check_views.py stops on any delay
 # of an FF view that is not shorter than the same arc of the SS view, scripts/check_sdc_view.py on
 # an SDC that sources a file or has lost its clocks, mode, drivers, loads or derates, and the
 # pin-order check (mk/pins.mk) on a pin out of place in the LEF or the written file.
@@ -23,9 +25,9 @@ define views_write
 	  grep "^views: $$corner written" $(1)/$$corner.log; \
 	done
 	for flavor in SS FF; do \
-	  python3 scripts/views_min.py $(1)/hondo_pd_$${flavor}_max.lib $(1)/arrivals_$$flavor.txt \
-	    $(1)/hondo_pd_$${flavor}_min.lib || exit 1; \
-	done | tee $(1)/min.txt
+	  python3 scripts/views_tables.py $(1)/raw/hondo_pd_$${flavor}_driver.lib $(1)/arrivals_$$flavor.txt \
+	    $(1)/hondo_pd_$${flavor}_max.lib $(1)/hondo_pd_$${flavor}_min.lib || exit 1; \
+	done | tee $(1)/tables.txt
 	{ python3 scripts/check_views.py $(1)/hondo_pd_SS_max.lib $(1)/hondo_pd_FF_max.lib && \
 	  python3 scripts/check_views.py $(1)/hondo_pd_SS_min.lib $(1)/hondo_pd_FF_min.lib; } | tee $(1)/check.txt
 	HONDO_ODB=$(2)/6_final.odb HONDO_SPEF=$(2)/6_final.spef HONDO_SDC_OUT=$(1)/hondo_pd_func.sdc $(5) \
@@ -78,7 +80,7 @@ VIEWS_TOP := $(BUILD)/views_top
 VIEWS_TOP_900 := $(BUILD)/views_top_900
 VIEWS_TOP_RUN := openroad -exit -no_init -threads 4 scripts/views_top.tcl
 
-$(VIEWS)/hondo_pd% $(VIEWS_900)/hondo_pd%:
+$(VIEWS)/hondo_pd% $(VIEWS_900)/hondo_pd% $(VIEWS)/raw/hondo_pd%:
 	@echo "FAIL views_top: $@ is missing; make views and make views-900 write it" >&2
 	@exit 1
 
@@ -143,12 +145,15 @@ views-top-900: $(foreach corner,WC BC,$(VIEWS_TOP_900)/flat_$(corner).txt $(VIEW
 # fail on the primitive inputs, whose checks agree with flat timing to the rounding in the right
 # view. Then the fast session reads the late view for early paths as well
 # (tests/cases/views_top_late_for_hold.tcl), as a top with one library a corner would, and the
-# comparison must fail on the hold of the engine outputs.
+# comparison must fail on the hold of the engine outputs. Last it reads write_timing_model's own
+# late tables (tests/cases/views_top_driver_curve.tcl), which leave out the wire from each output's
+# driving cell to the pin, and the comparison must fail on the setup of the scan outputs, whose
+# wires to the north edge are the longest.
 VIEWS_TOP_BAD_MODEL := HONDO_MODE=model HONDO_CORNER=BC HONDO_CORE_PERIOD=1149 HONDO_VIEWS=$(VIEWS) \
   HONDO_WRAPPER=$(VIEWS_TOP)/hondo_pd_top.v
 
 views-top-bad: $(VIEWS_TOP)/flat_BC.txt $(foreach lib,SS_max SS_min FF_max,$(VIEWS)/hondo_pd_$(lib).lib) \
-  $(VIEWS)/hondo_pd.lef $(VIEWS_TOP)/hondo_pd_top.v
+  $(VIEWS)/raw/hondo_pd_FF_driver.lib $(VIEWS)/hondo_pd.lef $(VIEWS_TOP)/hondo_pd_top.v
 	$(call views_top_session,$(VIEWS_TOP)/bad_slow_view_BC.txt,$(VIEWS_TOP_BAD_MODEL) \
 	  HONDO_MUTATE=tests/cases/views_top_slow_view.tcl)
 	$(call expect_fail,views_top_slow_view,views_top: BC prim_in_data input,python3 scripts/views_top_compare.py BC \
@@ -159,3 +164,8 @@ views-top-bad: $(VIEWS_TOP)/flat_BC.txt $(foreach lib,SS_max SS_min FF_max,$(VIE
 	$(call expect_fail,views_top_late_for_hold,views_top: BC eng\*_data output hold,python3 scripts/views_top_compare.py \
 	  BC $(VIEWS_TOP)/flat_BC.txt $(VIEWS_TOP)/bad_late_for_hold_BC.txt)
 	grep '^FAIL views_top: BC eng\*_data output hold' $(FLOW_WORK)/bad_views_top_late_for_hold.log
+	$(call views_top_session,$(VIEWS_TOP)/bad_driver_curve_BC.txt,$(VIEWS_TOP_BAD_MODEL) \
+	  HONDO_MUTATE=tests/cases/views_top_driver_curve.tcl)
+	$(call expect_fail,views_top_driver_curve,views_top: BC scan_out output setup,python3 scripts/views_top_compare.py \
+	  BC $(VIEWS_TOP)/flat_BC.txt $(VIEWS_TOP)/bad_driver_curve_BC.txt)
+	grep '^FAIL views_top: BC scan_out output setup' $(FLOW_WORK)/bad_views_top_driver_curve.log

@@ -168,10 +168,10 @@ foreach port $timed_ports {
 }
 
 # WIRE AT EACH OUTPUT
-# A view's table follows only the load curve of the cell that drives the output. The delay that the
-# top's load adds along the wire from that cell to the pin is outside it, so the outputs are timed
-# once more without loads, and the wire's growth is the sixth column (0 in the model, which has no
-# wire of its own).
+# The delay that the top's load adds along the wire from an output's driving cell to the pin, which
+# a table that follows only that cell's load curve would miss. The outputs are timed once more
+# without loads, and the wire's growth is the sixth column (0 in the model, which has no wire of
+# its own), printed beside the comparison.
 set_load 0 [all_outputs]
 if {$mode eq "flat"} {
   read_spef $::env(HONDO_SPEF)

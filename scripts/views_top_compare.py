@@ -7,11 +7,10 @@ USAGE = "usage: views_top_compare.py CORNER FLAT_SLACKS MODEL_SLACKS"
 # BOUND
 # An input's setup and hold checks in the view are the flat margins themselves, taken at the same
 # ideal input edge, so they should agree to the rounding of the Liberty file. An output's
-# clock-to-output tables, late and early, follow only the load curve of its driving cell, so with
-# the top's load on the pin the view may read the output earlier than the layout by up to the
-# growth of the wire between that cell and the pin, which widens the bound on that side alone. The
-# 2 ps beyond that are for interpolation in the tables.
-BOUND_PS = 2.0
+# clock-to-output tables, late and early, were measured at the pin on the layout under each load of
+# the table, the wire to the pin included, so they differ from flat timing only by the
+# interpolation between two loads of the table. The bound is the same on both sides.
+BOUND_PS = 1.0
 
 KINDS = ("setup", "hold", "late_hold", "wire")
 
@@ -89,9 +88,9 @@ def main():
     # COMPARISON
     # Setup and hold are compared slack for slack, the hold through the early view. How much
     # earlier the early arrival comes at an output than the late one is printed as the spread,
-    # which is the hold that a top would miss with the late view alone. The growth of an output's
-    # wire under the top's load, which the tables cannot follow, widens the bound only on the side
-    # to which it moves the view (an earlier clock-to-output).
+    # which is the hold that a top would miss with the late view alone. The growth of each output's
+    # wire under the top's load is printed too: a view whose tables follow only the driving cell's
+    # load curve reads the output early by that much.
     failures = []
     for name in sorted(set(flat) ^ set(model)):
         side = flat if name in flat else model
@@ -138,8 +137,7 @@ def main():
 
     for kind in differences:
         for name, difference in sorted(differences[kind].items()):
-            wire = wires.get(name, 0.0)
-            low, high = (-BOUND_PS, BOUND_PS + wire) if kind == "setup" else (-BOUND_PS - wire, BOUND_PS)
+            low, high = -BOUND_PS, BOUND_PS
             if not low <= difference <= high:
                 failures.append((port_class(name, flat[name][0]), kind, name, difference, low, high))
 
@@ -157,7 +155,7 @@ def main():
                   f" first {members[0][2]}")
     if failures:
         sys.exit(1)
-    print(f"views_top {corner}: every port within {BOUND_PS} ps of flat timing, beside its wire")
+    print(f"views_top {corner}: every port within {BOUND_PS} ps of flat timing")
 
 
 if __name__ == "__main__":
