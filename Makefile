@@ -579,13 +579,19 @@ ci-bad: gplace
 	python3 scripts/check_views.py tests/cases/views/slow.lib tests/cases/views/fast.lib
 	$(call expect_fail,views_slow_twice,views,python3 scripts/check_views.py tests/cases/views/slow.lib tests/cases/views/slow.lib)
 	python3 scripts/views_tables.py tests/cases/views/model.lib tests/cases/views/arrivals.txt \
-	  $(FLOW_WORK)/views_case_max.lib $(FLOW_WORK)/views_case_min.lib
+	  tests/cases/views/inputs.txt $(FLOW_WORK)/views_case_max.lib $(FLOW_WORK)/views_case_min.lib
 	$(call expect_fail,views_below_model,views_tables: .* below the model,python3 scripts/views_tables.py \
-	  tests/cases/views/model.lib tests/cases/views/arrivals_below_model.txt $(FLOW_WORK)/bad.lib $(FLOW_WORK)/bad.lib)
+	  tests/cases/views/model.lib tests/cases/views/arrivals_below_model.txt tests/cases/views/inputs.txt \
+	  $(FLOW_WORK)/bad.lib $(FLOW_WORK)/bad.lib)
 	$(call expect_fail,views_other_port,views_tables: .* no arrivals for,python3 scripts/views_tables.py \
-	  tests/cases/views/model.lib tests/cases/views/arrivals_other_port.txt $(FLOW_WORK)/bad.lib $(FLOW_WORK)/bad.lib)
+	  tests/cases/views/model.lib tests/cases/views/arrivals_other_port.txt tests/cases/views/inputs.txt \
+	  $(FLOW_WORK)/bad.lib $(FLOW_WORK)/bad.lib)
 	$(call expect_fail,views_arrivals_cut,views_tables: .* did not finish,python3 scripts/views_tables.py \
-	  tests/cases/views/model.lib tests/cases/views/arrivals_cut.txt $(FLOW_WORK)/bad.lib $(FLOW_WORK)/bad.lib)
+	  tests/cases/views/model.lib tests/cases/views/arrivals_cut.txt tests/cases/views/inputs.txt \
+	  $(FLOW_WORK)/bad.lib $(FLOW_WORK)/bad.lib)
+	$(call expect_fail,views_no_ideal_edge,views_tables: .* no figures at an ideal edge,python3 scripts/views_tables.py \
+	  tests/cases/views/model.lib tests/cases/views/arrivals.txt tests/cases/views/inputs_no_ideal_edge.txt \
+	  $(FLOW_WORK)/bad.lib $(FLOW_WORK)/bad.lib)
 	$(MAKE) --no-print-directory pin-order-cases
 
 # The function checks and the flow run side by side, each in its own folder.

@@ -58,6 +58,26 @@ from the final database and its extracted parasitics.
      - The pin placement written from the layout, one line a pin with its
        edge, layer and centre, in order along each edge.
 
+The timing model of each corner comes from ``write_timing_model``, whose
+clock-to-output tables follow only the load curve of the cell that drives
+each output. The wire from that cell to the pin has resistance, and under
+the top's load its delay grows, which such a table leaves out. Every
+output's four tables (delay and transition, rising and falling) in both
+libraries are therefore measured on the layout: the late and early arrival
+and transition at the pin, with the extracted parasitics, under external
+loads of 1.44 to 737.28 fF (the ten loads of the model's two templates).
+Each table is indexed at the external load plus the pin's capacitance,
+since a top counts that capacitance, which is the wire inside the block
+(up to 27 fF at ``scan_out``), into the total load of the net.
+
+The model's setup and hold check at each input is one figure, taken with
+an ideal edge at the pin. A top's driver gives a slower edge, which delays
+the paths inside the block. Each check in both libraries is therefore a
+table over the transition at the pin (0 to 320 ps): the model's figure
+plus how much the slack of that check falls on the layout from the ideal
+edge to that transition. The clock-tree paths are the model's own
+(flow/views.tcl, scripts/views_tables.py).
+
 A top reads the ``_max`` and ``_min`` library of one corner together and
 times each corner in a separate session, as ``make views-top`` does. In
 OpenSTA the SS session reads::
@@ -79,11 +99,12 @@ pin. The views hold no arc from an input to an output, since each port
 meets or leaves a register.
 
 ``scripts/check_views.py`` stops either target if any delay of the FF view
-is not shorter than the same arc at SS. In run 10 the 2,682 delay arcs of
-the FF views lay between 0.522 and 0.660 of the SS ones, late and early
-alike, on both revisions. The early tables lie 8 to 307 ps below the late
-ones at SS and 4 to 209 ps at FF, the most at ``eng*_data``, whose skid
-buffer selects among three entries on the way to the pin (run 10).
+is not shorter than the same arc at SS. On the base layout in run 11 the
+2,682 delay arcs of the FF views lay between 0.524 and 0.656 of the SS
+ones (late), and 0.527 and 0.641 (early). The early arrivals lie 6.5 to
+320.3 ps before the late ones at SS and 3.4 to 220.0 ps at FF, the most at
+``eng*_data``, whose skid buffer selects among three entries on the way to
+the pin.
 
 The two SDC files are for timing the block alone, with ``hondo_pd.v``,
 ``hondo_pd.spef`` and the cell libraries. Their port delays name a register
@@ -365,38 +386,61 @@ Limits of the views
 ``make views-top`` and ``make views-top-900`` time a top that holds the
 block as its views alone against flat timing of the final database, one
 corner a session at SS and at FF, with the same clocks, zero port delays,
-the SDC's output loads and propagated clocks (scripts/views_top.tcl).
+the SDC's output loads and propagated clocks (scripts/views_top.tcl). Each
+corner is timed twice, once with an ideal edge at every input and once
+with the SDC's ``BUFx2_ASAP7_75t_L`` driving every input but the clocks.
 scripts/views_top_compare.py then requires every port's setup and hold
-slack through the views to lie within 2 ps of flat timing. At an output the
-bound widens by the growth of the output's wire under the top's load, on
-the side to which that growth moves the view. Both revisions passed at
-both corners in run 10:
+slack through the views to lie within 1 ps of flat timing, on either side,
+except the inputs under the driver, which must lie within 6 ps.
 
-==========  ======  ==============================  ==============================  ==============
-revision    corner  setup, model minus flat (ps)    hold, model minus flat (ps)     wire growth
-==========  ======  ==============================  ==============================  ==============
-870 MHz     SS      -0.00 to +15.32, median +0.44   -15.12 to +0.36, median -0.42   up to 17.2 ps
-870 MHz     FF      -0.00 to +15.76, median +0.45   -15.72 to +0.00, median -0.46   up to 16.7 ps
-900 MHz     SS      -0.00 to +15.32, median +0.44   -15.12 to +0.36, median -0.42   up to 17.2 ps
-900 MHz     FF      -0.00 to +15.76, median +0.45   -15.72 to +0.00, median -0.46   up to 16.7 ps
-==========  ======  ==============================  ==============================  ==============
+The wider bound at the inputs has this cause. The top computes the
+driver's delay and the edge at the pin with the pin's whole capacitance
+as one lump, where flat timing sees the resistance of the wire inside the
+block shield part of it, so the top reads the pin's edge slower than it
+is. The views cannot carry the wire's resistance at an input.
 
-The largest differences are at ``scan_out``, whose long wires to the north
-edge grow most under the top's load. Every input agrees to the rounding.
+On the base flow's layout in run 11 the comparison gave these
+differences, model minus flat slack in ps, over all 2,427 timed ports:
+
+=======  ======  ==================  ==================  ==============
+driver   corner  setup (min, max)    hold (min, max)     wire growth
+=======  ======  ==================  ==================  ==============
+none     SS      -0.05 to +0.14      -0.12 to +0.11      up to 18.8 ps
+none     FF      -0.13 to +0.15      -0.12 to +0.14      up to 18.3 ps
+BUFx2    SS      -4.63 to +0.14      -0.12 to +4.94      up to 18.8 ps
+BUFx2    FF      -4.49 to +0.15      -0.12 to +3.92      up to 18.3 ps
+=======  ======  ==================  ==================  ==============
+
+Under the driver the largest input differences are at ``eng*_ready``
+(hold up to 4.9 ps optimistic through the views, setup as much
+pessimistic), then ``prim_in_data[0]`` (2.9 ps) and ``l2_in_data`` (up
+to 2.1 ps). A top should leave that much hold margin at the inputs. The wire
+growth is how much later the top's load makes an output at the pin than
+at its driving cell. ``write_timing_model``'s own view leaves both out:
+read in place of the late view, it makes the comparison fail at
+``scan_out`` by 17.4 ps at FF, and under the driver at ``l2_in_data`` by
+13.2 ps at SS (``make views-top-bad``, base layout, run 11).
+
+The views of run 10 were written before the tables were measured. Their
+setup slack exceeded flat timing by up to 15.8 ps at ``scan_out``, 4.6 ps
+at ``l2_out_data`` and 3.3 ps at ``eng*_data``, which the comparison then
+allowed beside a 2 ps bound, and it used no driver. Those views must not
+be used. The comparison of both final layouts with the measured tables is
+in the release run's record.
 
 The views have these limits:
 
-- A clock-to-output table follows only the load curve of the cell that
-  drives the output. The delay that the top's load adds along the wire from
-  that cell to the pin is outside it, and the view reads such an output
-  early by up to that growth. This is optimistic for setup and pessimistic
-  for hold. In run 10 the views' setup slack exceeded flat timing by up to
-  3.3 ps at ``eng*_data``, 4.6 ps at ``l2_out_data`` and 15.8 ps at
-  ``scan_out``.
-- The early (``_min``) library is written from the late one. Its
-  clock-to-output tables are the late tables moved by the difference
-  between the late and the early arrival that was measured on the layout at
-  zero load, and its transition tables are the late ones.
+- Between two of the ten loads and of the seven input transitions a table
+  is interpolated linearly. Beyond 737.28 fF and 320 ps the tool
+  extrapolates.
+- The output tables were measured with every output loaded at once, and
+  the input tables with every input at the same transition.
+- The input bound above holds for ``BUFx2``. The error depends on the
+  driver, and it was not measured with any other.
+- The clock-tree paths of ``clk_core`` and ``clk_reg`` are single figures
+  taken with an ideal clock edge at the pin. The top's clock tree drives
+  the pin, and a slower edge there delays every register of the block
+  alike, which the views do not follow.
 - The SRAM has a typical-only model, which the block's constraints derate
   by 10% at every corner. No port path passes through an SRAM, since the
   engine outputs come from the skid flops, but the block's internal

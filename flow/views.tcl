@@ -2,10 +2,10 @@
 # One corner a session (HONDO_CORNER WC or BC): with both loaded, the fast timing view gets the
 # slow corner's clock-to-output and hides hold misses at the top. The session reads the final
 # database, the functional constraints and the extracted parasitics, writes the timing model of
-# that corner, and measures the late and early arrival and transition at every output under each
-# load of the model's tables, from which scripts/views_tables.py writes the late (max) and early
-# (min) Liberty views. The WC session also writes the LEF abstract and the netlist. The SDC of each
-# mode comes from flow/views_sdc.tcl.
+# that corner, measures the late and early arrival and transition at every output under each load
+# of the model's tables and the slack at every input under a set of input transitions, from which
+# scripts/views_tables.py writes the late (max) and early (min) Liberty views. The WC session also
+# writes the LEF abstract and the netlist. The SDC of each mode comes from flow/views_sdc.tcl.
 #
 # The inputs' driving cell is left out of the timing view: write_timing_model would count it into
 # every arc (the clock port's too), and the top sets its own drivers. 'set_drive 0' does not take
@@ -152,8 +152,49 @@ foreach load $loads {
 puts $fh "end $listed"
 close $fh
 set_load 0 [all_outputs]
+read_spef $::env(HONDO_SPEF)
 
-set files [list $model_lib $out/arrivals_$flavor.txt]
+# SLACK AT THE INPUTS
+# write_timing_model takes each input's setup and hold check as one figure, with an ideal edge at
+# the pin. A top's driver gives a slower edge, which delays the paths inside the block: with the
+# specified BUFx2 on the inputs, a top read an input's setup up to 13.2 ps optimistic at SS
+# (base layout, run 11). The setup and hold slack at each input for each data edge under these
+# input transitions, on every input at once, give scripts/views_tables.py each check's change with
+# the edge at the pin.
+set slews {0 10 20 40 80 160 320}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  lappend inputs [get_full_name $port]
+}
+set inputs [lsort $inputs]
+set fh [open $out/inputs_$flavor.txt w]
+puts $fh "# port transition(ps) slack: setup_rise setup_fall hold_rise hold_fall (ps)"
+set listed 0
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  foreach name $inputs {
+    set port [get_ports $name]
+    set fields {}
+    foreach bound {max min} {
+      foreach edge {rise fall} {
+        set value [get_property $port slack_${bound}_$edge]
+        if {![string is double -strict $value] || abs($value) > 1e20} {
+          set value none
+        } else {
+          set value [format %.5f $value]
+        }
+        lappend fields $value
+      }
+    }
+    puts $fh "$name $slew [join $fields { }]"
+    incr listed
+  }
+}
+puts $fh "end $listed"
+close $fh
+set_input_transition 0 [all_inputs -no_clocks]
+
+set files [list $model_lib $out/arrivals_$flavor.txt $out/inputs_$flavor.txt]
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $out/hondo_pd.lef
   write_verilog -remove_cells [list {*}[get_lib_cells -quiet */FILLER*] {*}[get_lib_cells -quiet */TAPCELL*] \

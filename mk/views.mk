@@ -5,11 +5,12 @@
 # Liberty at SS and FF with late (max) and early (min) arrivals, netlist, SPEF, one SDC for each
 # mode and the pin-order file. The timing model is written one corner a session (flow/views.tcl),
 # which also measures the late and early arrival and transition at each output under each load of
-# the model's tables, and scripts/views_tables.py writes the output tables of the late and the
-# early view from those figures, the wire to each pin included. The kit has one extraction rule
-# set, so one SPEF serves both corners. scripts/check_views.py stops on any delay
-# of an FF view that is not shorter than the same arc of the SS view, scripts/check_sdc_view.py on
-# an SDC that sources a file or has lost its clocks, mode, drivers, loads or derates, and the
+# the model's tables and the slack at each input under a set of input transitions, and
+# scripts/views_tables.py writes the output tables and the input checks of the late and the early
+# view from those figures, the wire to each pin and the edge at each input included. The kit has
+# one extraction rule set, so one SPEF serves both corners. scripts/check_views.py stops on any
+# delay of an FF view that is not shorter than the same arc of the SS view, scripts/check_sdc_view.py
+# on an SDC that sources a file or has lost its clocks, mode, drivers, loads or derates, and the
 # pin-order check (mk/pins.mk) on a pin out of place in the LEF or the written file.
 VIEWS := $(BUILD)/views
 VIEWS_900 := $(BUILD)/views_900
@@ -26,7 +27,7 @@ define views_write
 	done
 	for flavor in SS FF; do \
 	  python3 scripts/views_tables.py $(1)/raw/hondo_pd_$${flavor}_driver.lib $(1)/arrivals_$$flavor.txt \
-	    $(1)/hondo_pd_$${flavor}_max.lib $(1)/hondo_pd_$${flavor}_min.lib || exit 1; \
+	    $(1)/inputs_$$flavor.txt $(1)/hondo_pd_$${flavor}_max.lib $(1)/hondo_pd_$${flavor}_min.lib || exit 1; \
 	done | tee $(1)/tables.txt
 	{ python3 scripts/check_views.py $(1)/hondo_pd_SS_max.lib $(1)/hondo_pd_FF_max.lib && \
 	  python3 scripts/check_views.py $(1)/hondo_pd_SS_min.lib $(1)/hondo_pd_FF_min.lib; } | tee $(1)/check.txt
@@ -74,11 +75,22 @@ views-bad: final
 # TOP-LEVEL TIMING THROUGH THE VIEWS
 # A top that holds the block as its Liberty views alone (a wrapper with the block's ports) is timed
 # against flat timing of the final database, one corner a session (scripts/views_top.tcl), and the
-# two are compared port by port for setup and hold (scripts/views_top_compare.py). The targets read
-# the views as 'make views' and 'make views-900' left them and rebuild none of them.
+# two are compared port by port for setup and hold (scripts/views_top_compare.py). Each corner is
+# timed twice: with an ideal edge at every input (WC, BC), where every port must lie within 1 ps
+# of flat timing, and with the SDC's BUFx2 driving every input (WC_BUFx2, BC_BUFx2), where the
+# inputs get a bound of their own, VIEWS_TOP_INPUT_BOUND: the top lumps the pin's capacitance on
+# the driver, where flat timing sees the wire shield part of it (up to 4.9 ps at eng*_ready on the
+# base layout, run 11). The targets read the views as 'make views' and 'make views-900' left them
+# and rebuild none of them.
 VIEWS_TOP := $(BUILD)/views_top
 VIEWS_TOP_900 := $(BUILD)/views_top_900
 VIEWS_TOP_RUN := openroad -exit -no_init -threads 4 scripts/views_top.tcl
+VIEWS_TOP_CASES := WC BC WC_BUFx2 BC_BUFx2
+VIEWS_TOP_INPUT_BOUND := 6
+
+# $(1): a case; the corner, then the session's driver setting
+views_top_corner = $(word 1,$(subst _, ,$(1)))
+views_top_driver = $(if $(word 2,$(subst _, ,$(1))),HONDO_DRIVER=$(word 2,$(subst _, ,$(1))))
 
 $(VIEWS)/hondo_pd% $(VIEWS_900)/hondo_pd% $(VIEWS)/raw/hondo_pd%:
 	@echo "FAIL views_top: $@ is missing; make views and make views-900 write it" >&2
@@ -93,12 +105,14 @@ define views_top_session
 	mv $(1).tmp $(1)
 endef
 
-# Both corners of one folder, each compared even when the other fails.
+# Every case of one folder, each compared even when another fails.
 define views_top_compare
 	status=0; \
-	for corner in WC BC; do \
-	  python3 scripts/views_top_compare.py $$corner $(1)/flat_$$corner.txt $(1)/model_$$corner.txt \
-	    | tee $(1)/compare_$$corner.txt || status=1; \
+	for case in $(VIEWS_TOP_CASES); do \
+	  bound=; \
+	  case $$case in *_*) bound=$(VIEWS_TOP_INPUT_BOUND);; esac; \
+	  python3 scripts/views_top_compare.py $${case%%_*} $(1)/flat_$$case.txt $(1)/model_$$case.txt $$bound \
+	    | tee $(1)/compare_$$case.txt || status=1; \
 	done; \
 	exit $$status
 endef
@@ -109,15 +123,15 @@ $(VIEWS_TOP)/hondo_pd_top.v: $(VIEWS)/hondo_pd.v scripts/views_top_wrapper.py
 	python3 scripts/views_top_wrapper.py $< hondo_pd hondo_pd_top $@
 
 $(VIEWS_TOP)/flat_%.txt: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef scripts/views_top.tcl
-	$(call views_top_session,$@,HONDO_MODE=flat HONDO_CORNER=$* HONDO_CORE_PERIOD=1149 \
-	  HONDO_ODB=$(FINAL_RESULTS)/6_final.odb HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef)
+	$(call views_top_session,$@,HONDO_MODE=flat HONDO_CORNER=$(call views_top_corner,$*) $(call views_top_driver,$*) \
+	  HONDO_CORE_PERIOD=1149 HONDO_ODB=$(FINAL_RESULTS)/6_final.odb HONDO_SPEF=$(FINAL_RESULTS)/6_final.spef)
 
 $(VIEWS_TOP)/model_%.txt: $(foreach lib,SS_max SS_min FF_max FF_min,$(VIEWS)/hondo_pd_$(lib).lib) $(VIEWS)/hondo_pd.lef \
   $(VIEWS_TOP)/hondo_pd_top.v scripts/views_top.tcl
-	$(call views_top_session,$@,HONDO_MODE=model HONDO_CORNER=$* HONDO_CORE_PERIOD=1149 \
-	  HONDO_VIEWS=$(VIEWS) HONDO_WRAPPER=$(VIEWS_TOP)/hondo_pd_top.v)
+	$(call views_top_session,$@,HONDO_MODE=model HONDO_CORNER=$(call views_top_corner,$*) $(call views_top_driver,$*) \
+	  HONDO_CORE_PERIOD=1149 HONDO_VIEWS=$(VIEWS) HONDO_WRAPPER=$(VIEWS_TOP)/hondo_pd_top.v)
 
-views-top: $(foreach corner,WC BC,$(VIEWS_TOP)/flat_$(corner).txt $(VIEWS_TOP)/model_$(corner).txt)
+views-top: $(foreach case,$(VIEWS_TOP_CASES),$(VIEWS_TOP)/flat_$(case).txt $(VIEWS_TOP)/model_$(case).txt)
 	$(call views_top_compare,$(VIEWS_TOP))
 
 # 900 MHZ REVISION
@@ -127,17 +141,18 @@ $(VIEWS_TOP_900)/hondo_pd_top.v: $(VIEWS_900)/hondo_pd.v scripts/views_top_wrapp
 
 $(VIEWS_TOP_900)/flat_%.txt: $(ECO900_RESULTS)/6_final.odb $(ECO900_RESULTS)/6_final.spef scripts/views_top.tcl \
   $(ECO900_SDC_ADD)
-	$(call views_top_session,$@,HONDO_MODE=flat HONDO_CORNER=$* HONDO_CORE_PERIOD=$(ECO900_PERIOD) \
-	  HONDO_SDC_ADD=$(ECO900_SDC_ADD) HONDO_ODB=$(ECO900_RESULTS)/6_final.odb \
+	$(call views_top_session,$@,HONDO_MODE=flat HONDO_CORNER=$(call views_top_corner,$*) $(call views_top_driver,$*) \
+	  HONDO_CORE_PERIOD=$(ECO900_PERIOD) HONDO_SDC_ADD=$(ECO900_SDC_ADD) HONDO_ODB=$(ECO900_RESULTS)/6_final.odb \
 	  HONDO_SPEF=$(ECO900_RESULTS)/6_final.spef)
 
 $(VIEWS_TOP_900)/model_%.txt: $(foreach lib,SS_max SS_min FF_max FF_min,$(VIEWS_900)/hondo_pd_$(lib).lib) \
   $(VIEWS_900)/hondo_pd.lef \
   $(VIEWS_TOP_900)/hondo_pd_top.v scripts/views_top.tcl $(ECO900_SDC_ADD)
-	$(call views_top_session,$@,HONDO_MODE=model HONDO_CORNER=$* HONDO_CORE_PERIOD=$(ECO900_PERIOD) \
-	  HONDO_SDC_ADD=$(ECO900_SDC_ADD) HONDO_VIEWS=$(VIEWS_900) HONDO_WRAPPER=$(VIEWS_TOP_900)/hondo_pd_top.v)
+	$(call views_top_session,$@,HONDO_MODE=model HONDO_CORNER=$(call views_top_corner,$*) $(call views_top_driver,$*) \
+	  HONDO_CORE_PERIOD=$(ECO900_PERIOD) HONDO_SDC_ADD=$(ECO900_SDC_ADD) HONDO_VIEWS=$(VIEWS_900) \
+	  HONDO_WRAPPER=$(VIEWS_TOP_900)/hondo_pd_top.v)
 
-views-top-900: $(foreach corner,WC BC,$(VIEWS_TOP_900)/flat_$(corner).txt $(VIEWS_TOP_900)/model_$(corner).txt)
+views-top-900: $(foreach case,$(VIEWS_TOP_CASES),$(VIEWS_TOP_900)/flat_$(case).txt $(VIEWS_TOP_900)/model_$(case).txt)
 	$(call views_top_compare,$(VIEWS_TOP_900))
 
 # BAD INPUTS
@@ -145,27 +160,36 @@ views-top-900: $(foreach corner,WC BC,$(VIEWS_TOP_900)/flat_$(corner).txt $(VIEW
 # fail on the primitive inputs, whose checks agree with flat timing to the rounding in the right
 # view. Then the fast session reads the late view for early paths as well
 # (tests/cases/views_top_late_for_hold.tcl), as a top with one library a corner would, and the
-# comparison must fail on the hold of the engine outputs. Last it reads write_timing_model's own
-# late tables (tests/cases/views_top_driver_curve.tcl), which leave out the wire from each output's
+# comparison must fail on the hold of the engine outputs. Then it reads write_timing_model's own
+# late view (tests/cases/views_top_raw_model.tcl), which leaves out the wire from each output's
 # driving cell to the pin, and the comparison must fail on the setup of the scan outputs, whose
-# wires to the north edge are the longest.
-VIEWS_TOP_BAD_MODEL := HONDO_MODE=model HONDO_CORNER=BC HONDO_CORE_PERIOD=1149 HONDO_VIEWS=$(VIEWS) \
+# wires to the north edge are the longest. Last the slow session with the BUFx2 driver reads that
+# view, whose input checks are taken with an ideal edge, and the comparison must fail on the setup
+# of the L2 inputs beyond the inputs' own bound.
+VIEWS_TOP_BAD_MODEL := HONDO_MODE=model HONDO_CORE_PERIOD=1149 HONDO_VIEWS=$(VIEWS) \
   HONDO_WRAPPER=$(VIEWS_TOP)/hondo_pd_top.v
 
-views-top-bad: $(VIEWS_TOP)/flat_BC.txt $(foreach lib,SS_max SS_min FF_max,$(VIEWS)/hondo_pd_$(lib).lib) \
-  $(VIEWS)/raw/hondo_pd_FF_driver.lib $(VIEWS)/hondo_pd.lef $(VIEWS_TOP)/hondo_pd_top.v
-	$(call views_top_session,$(VIEWS_TOP)/bad_slow_view_BC.txt,$(VIEWS_TOP_BAD_MODEL) \
+views-top-bad: $(VIEWS_TOP)/flat_BC.txt $(VIEWS_TOP)/flat_WC_BUFx2.txt \
+  $(foreach lib,SS_max SS_min FF_max FF_min,$(VIEWS)/hondo_pd_$(lib).lib) \
+  $(VIEWS)/raw/hondo_pd_SS_driver.lib $(VIEWS)/raw/hondo_pd_FF_driver.lib $(VIEWS)/hondo_pd.lef \
+  $(VIEWS_TOP)/hondo_pd_top.v
+	$(call views_top_session,$(VIEWS_TOP)/bad_slow_view_BC.txt,$(VIEWS_TOP_BAD_MODEL) HONDO_CORNER=BC \
 	  HONDO_MUTATE=tests/cases/views_top_slow_view.tcl)
 	$(call expect_fail,views_top_slow_view,views_top: BC prim_in_data input,python3 scripts/views_top_compare.py BC \
 	  $(VIEWS_TOP)/flat_BC.txt $(VIEWS_TOP)/bad_slow_view_BC.txt)
 	grep '^FAIL views_top: BC prim_in_data input' $(FLOW_WORK)/bad_views_top_slow_view.log
-	$(call views_top_session,$(VIEWS_TOP)/bad_late_for_hold_BC.txt,$(VIEWS_TOP_BAD_MODEL) \
+	$(call views_top_session,$(VIEWS_TOP)/bad_late_for_hold_BC.txt,$(VIEWS_TOP_BAD_MODEL) HONDO_CORNER=BC \
 	  HONDO_MUTATE=tests/cases/views_top_late_for_hold.tcl)
 	$(call expect_fail,views_top_late_for_hold,views_top: BC eng\*_data output hold,python3 scripts/views_top_compare.py \
 	  BC $(VIEWS_TOP)/flat_BC.txt $(VIEWS_TOP)/bad_late_for_hold_BC.txt)
 	grep '^FAIL views_top: BC eng\*_data output hold' $(FLOW_WORK)/bad_views_top_late_for_hold.log
-	$(call views_top_session,$(VIEWS_TOP)/bad_driver_curve_BC.txt,$(VIEWS_TOP_BAD_MODEL) \
-	  HONDO_MUTATE=tests/cases/views_top_driver_curve.tcl)
-	$(call expect_fail,views_top_driver_curve,views_top: BC scan_out output setup,python3 scripts/views_top_compare.py \
-	  BC $(VIEWS_TOP)/flat_BC.txt $(VIEWS_TOP)/bad_driver_curve_BC.txt)
-	grep '^FAIL views_top: BC scan_out output setup' $(FLOW_WORK)/bad_views_top_driver_curve.log
+	$(call views_top_session,$(VIEWS_TOP)/bad_raw_model_BC.txt,$(VIEWS_TOP_BAD_MODEL) HONDO_CORNER=BC \
+	  HONDO_MUTATE=tests/cases/views_top_raw_model.tcl)
+	$(call expect_fail,views_top_raw_model,views_top: BC scan_out output setup,python3 scripts/views_top_compare.py \
+	  BC $(VIEWS_TOP)/flat_BC.txt $(VIEWS_TOP)/bad_raw_model_BC.txt)
+	grep '^FAIL views_top: BC scan_out output setup' $(FLOW_WORK)/bad_views_top_raw_model.log
+	$(call views_top_session,$(VIEWS_TOP)/bad_raw_model_WC_BUFx2.txt,$(VIEWS_TOP_BAD_MODEL) HONDO_CORNER=WC \
+	  HONDO_DRIVER=BUFx2 HONDO_MUTATE=tests/cases/views_top_raw_model.tcl)
+	$(call expect_fail,views_top_raw_model_driver,views_top: WC l2_in_data input setup,python3 scripts/views_top_compare.py \
+	  WC $(VIEWS_TOP)/flat_WC_BUFx2.txt $(VIEWS_TOP)/bad_raw_model_WC_BUFx2.txt $(VIEWS_TOP_INPUT_BOUND))
+	grep '^FAIL views_top: WC l2_in_data input setup' $(FLOW_WORK)/bad_views_top_raw_model_driver.log

@@ -130,3 +130,15 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (round 2)
      - 0 router markers; sign-off DRC clean in 50 windows at each clock
      - 58.2%
+   * - 11
+     - r11_release.rst
+     - No change to the layouts: the release rebuild from an empty folder started again (base flow
+       identical to runs 3 to 10); views with output tables and input checks measured on the
+       layout, compared with flat timing on the base layout within 1 ps (inputs under the BUFx2
+       driver within 6 ps)
+     - -12.79 ps (base flow's global route)
+     - -12.79 ps
+     - -10.74 ps (global route)
+     - 0 (base flow's global route)
+     - 0 router markers after the base flow's route
+     - 58.1% (base flow, as run 3)

@@ -1,13 +1,14 @@
 import re
 import sys
 
-USAGE = "usage: views_tables.py MODEL_LIB ARRIVALS MAX_LIB MIN_LIB"
+USAGE = "usage: views_tables.py MODEL_LIB ARRIVALS INPUTS MAX_LIB MIN_LIB"
 
 # A measured arrival may lie this far below the model's own figure at the same total load, for the
 # rounding of the two files. Further below, the two do not describe the same arc.
 ROUNDING_PS = 1.0
 
-QUANTITIES = ("arrival", "transition")
+CHECKS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold"}
+TEMPLATE = "hondo_input_transition"
 TABLES = {"cell_rise": ("arrival", "rise"), "cell_fall": ("arrival", "fall"),
           "rise_transition": ("transition", "rise"), "fall_transition": ("transition", "fall")}
 
@@ -18,9 +19,9 @@ def fail(message):
 
 
 # ARRIVALS
-# One line a port and load (fF), every port at the same loads: the late and early arrival of the rising edge, the same of the
-# falling edge, then the late and early transition of each edge, in ps, or 'none' where no path
-# reaches the port; a last line 'end COUNT' with the number of lines.
+# One line a port and load (fF), every port at the same loads: the late and early arrival of the
+# rising edge, the same of the falling edge, then the late and early transition of each edge, in
+# ps, or 'none' where no path reaches the port; a last line 'end COUNT' with the number of lines.
 
 
 def number(path, line_number, field):
@@ -69,6 +70,52 @@ def arrivals(path):
     return found
 
 
+# INPUTS
+# One line an input and input transition (ps), every input at the same transitions, 0 among them:
+# the setup slack of the rising and of the falling edge at the pin, then the hold slack of each, in
+# ps, or 'none' where no path starts there; a last line 'end COUNT'.
+
+
+def inputs(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"{path} cannot be read ({error.strerror})")
+    found = {}
+    ended = None
+    listed = 0
+    for line_number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "end" and fields[1].isdigit() and ended is None:
+            ended = int(fields[1])
+            continue
+        if ended is not None or len(fields) != 6:
+            fail(f"{path}:{line_number}: unparsed line '{line}'")
+        slew = number(path, line_number, fields[1])
+        if slew is None:
+            fail(f"{path}:{line_number}: no input transition")
+        values = [number(path, line_number, field) for field in fields[2:]]
+        entry = found.setdefault(fields[0], {})
+        if slew in entry:
+            fail(f"{path}:{line_number}: {fields[0]} at {slew} ps is listed twice")
+        entry[slew] = {("setup", "rise"): values[0], ("setup", "fall"): values[1],
+                       ("hold", "rise"): values[2], ("hold", "fall"): values[3]}
+        listed += 1
+    if ended is None:
+        fail(f"{path} has no end line, so its session did not finish")
+    if ended != listed or not found:
+        fail(f"{path} ends with {ended} lines but lists {listed}")
+    slews = {tuple(sorted(entry)) for entry in found.values()}
+    if len(slews) != 1:
+        fail(f"{path} measures the inputs at different transitions")
+    if 0.0 not in next(iter(slews)):
+        fail(f"{path} has no figures at an ideal edge (0 ps), from which the model's checks were taken")
+    return found
+
+
 # VIEWS
 # write_timing_model's clock-to-output tables are indexed by the total capacitance on the output's
 # net, which a top counts as its own load plus the output pin's capacitance (the wire inside the
@@ -78,10 +125,14 @@ def arrivals(path):
 # transitions) from the figures measured at the pin on the layout under each external load, indexed
 # at that load plus the pin's capacitance, the late (max) view from the late figures and the early
 # (min) view from the early ones. The early transition is the least that reaches the pin, which at
-# a large load may exceed the late one by a fraction of a ps. Every other arc (the checks at the
-# inputs and the clock tree paths) stays as the model wrote it, since write_timing_model already
-# takes each check from its own bound. A combinational arc to an output would need the same and
-# stops the script.
+# a large load may exceed the late one by a fraction of a ps. A combinational arc to an output
+# would need the same and stops the script.
+#
+# Each input's setup and hold check is one figure in the model, taken with an ideal edge at the pin
+# and from its own bound. Both views turn it into a table over the transition at the pin
+# (constrained_pin_transition): the model's figure, plus how much the slack of that check and edge
+# at the pin falls from the ideal edge to each transition measured on the layout. The clock tree
+# paths stay as the model wrote them.
 
 
 def values_line(line, path, line_number):
@@ -109,11 +160,13 @@ def figures(text):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 6:
         raise SystemExit(USAGE)
-    model_path, arrivals_path, max_path, min_path = sys.argv[1:]
+    model_path, arrivals_path, inputs_path, max_path, min_path = sys.argv[1:]
     ports = arrivals(arrivals_path)
     loads = sorted(next(iter(ports.values())))
+    checked = inputs(inputs_path)
+    slews = sorted(next(iter(checked.values())))
     try:
         with open(model_path) as handle:
             lines = handle.read().splitlines()
@@ -127,6 +180,9 @@ def main():
     replaced = 0
     growth = []
     spread = []
+    templated = False
+    checks = 0
+    changes = {"setup": [], "hold": []}
     for line_number, line in enumerate(lines, 1):
         text = line.strip()
         out = {"max": line, "min": line}
@@ -134,6 +190,13 @@ def main():
         if match and not renamed:
             out["min"] = line.replace(f"{match.group(1)}_max", f"{match.group(1)}_min", 1)
             renamed = True
+        if re.match(r"cell\s*\(", text) and not templated:
+            indent = line[:len(line) - len(line.lstrip())]
+            template = [f"{indent}lu_table_template({TEMPLATE}) {{", f"{indent}  variable_1 : constrained_pin_transition;",
+                        f'{indent}  index_1("{figures(slews)}");', f"{indent}}}"]
+            for bound in out:
+                out[bound] = "\n".join(template + [line])
+            templated = True
         match = re.match(r'pin\("?([^")]+)"?\)\s*\{', text)
         if match:
             pin, direction, kind, table, capacitance = match.group(1), None, None, None, None
@@ -162,6 +225,34 @@ def main():
         match = re.match(r"(\w+)\s*\(", text)
         if match and match.group(1) in (*TABLES, "rise_constraint", "fall_constraint"):
             table, index = match.group(1), None
+        check = direction == "input" and kind in CHECKS and table in ("rise_constraint", "fall_constraint")
+        if check and re.match(r"\w+\s*\(", text) and not text.startswith("values("):
+            if not re.fullmatch(r"\w+\s*\(\s*scalar\s*\)\s*\{", text):
+                fail(f"{model_path}:{line_number}: {pin} {kind} {table} is not one figure")
+            for bound in out:
+                out[bound] = line.replace("scalar", TEMPLATE, 1)
+        if check and text.startswith("values("):
+            indent, model = values_line(line, model_path, line_number)
+            if len(model) != 1:
+                fail(f"{model_path}:{line_number}: {pin} {kind} {table} has {len(model)} values for one")
+            if pin not in checked:
+                fail(f"{model_path}:{line_number}: no input slack for {pin}")
+            key = (CHECKS[kind], "rise" if table == "rise_constraint" else "fall")
+            ideal = checked[pin][0.0][key]
+            if ideal is None:
+                fail(f"{model_path}:{line_number}: {pin} has a {kind} check but no {key[1]} {key[0]} slack")
+            table_values = []
+            for slew in slews:
+                slack = checked[pin][slew][key]
+                if slack is None:
+                    fail(f"{model_path}:{line_number}: {pin} has no {key[1]} {key[0]} slack at {slew:g} ps")
+                table_values.append(model[0] + ideal - slack)
+                changes[key[0]].append((ideal - slack, pin, key[1], slew))
+            for bound in out:
+                out[bound] = (indent + 'index_1("' + figures(slews) + '");\n' + indent + 'values("'
+                              + figures(table_values) + '");')
+            checks += 1
+            table = None
         clocked = direction == "output" and kind in ("rising_edge", "falling_edge") and table in TABLES
         if clocked and text.startswith("index_1("):
             found = re.fullmatch(r'(\s*)index_1\("([^"]*)"\);?', line)
@@ -214,6 +305,8 @@ def main():
         fail(f"replaced {replaced} tables for {len(arcs)} clocked output arcs, not four each")
     if not growth:
         fail("no measured load falls inside the model's tables")
+    if not templated or not checks:
+        fail(f"{model_path} has no input check to turn into a table")
     for bound, path in (("max", max_path), ("min", min_path)):
         with open(path, "w") as handle:
             handle.write("\n".join(written[bound]) + "\n")
@@ -221,11 +314,17 @@ def main():
     spread.sort()
     print(f"views_tables: {max_path} and {min_path} written, {len(arcs)} clocked outputs measured at {len(loads)}"
           f" loads from {loads[0]:g} to {loads[-1]:g} fF")
+    print(f"views_tables: {checks} input checks at {len(slews)} transitions from {slews[0]:g} to {slews[-1]:g} ps")
     for name, found in (("late arrival above the model's own at the same total load", growth),
-                        ("early arrival below the late one", spread)):
+                        ("early arrival below the late one", spread),
+                        ("setup check above the ideal edge's", sorted(changes["setup"])),
+                        ("hold check above the ideal edge's", sorted(changes["hold"]))):
+        if not found:
+            fail(f"no figures for the {name.split()[0]} summary")
         worst = found[-1]
+        unit = "ps" if "check" in name else "fF"
         print(f"views_tables: {name}: {found[0][0]:.1f} to {worst[0]:.1f} ps (most {worst[1]} {worst[2]}"
-              f" at {worst[3]:g} fF)")
+              f" at {worst[3]:g} {unit})")
 
 
 if __name__ == "__main__":

@@ -82,7 +82,19 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
-# LOADS
+# DRIVERS AND LOADS
+# The SDC's loads: 5 fF on every output and 10 fF on the engine outputs. HONDO_DRIVER=BUFx2 puts the
+# SDC's driving cell, BUFx2_ASAP7_75t_L, on every input but the clocks, whose slower edge the views'
+# input checks follow; without it each input has an ideal edge.
+if {[info exists ::env(HONDO_DRIVER)] && $::env(HONDO_DRIVER) eq "BUFx2"} {
+  if {$mode eq "model"} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${flavor}_nldm_2*.lib*] 0]
+  }
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} elseif {[info exists ::env(HONDO_DRIVER)]} {
+  puts "views_top: FAIL unknown driver $::env(HONDO_DRIVER)"
+  exit 1
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {eng*_valid eng*_data[*]}]
 

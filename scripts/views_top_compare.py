@@ -2,7 +2,7 @@ import re
 import statistics
 import sys
 
-USAGE = "usage: views_top_compare.py CORNER FLAT_SLACKS MODEL_SLACKS"
+USAGE = "usage: views_top_compare.py CORNER FLAT_SLACKS MODEL_SLACKS [INPUT_BOUND_PS]"
 
 # BOUND
 # An input's setup and hold checks in the view are the flat margins themselves, taken at the same
@@ -10,6 +10,12 @@ USAGE = "usage: views_top_compare.py CORNER FLAT_SLACKS MODEL_SLACKS"
 # clock-to-output tables, late and early, were measured at the pin on the layout under each load of
 # the table, the wire to the pin included, so they differ from flat timing only by the
 # interpolation between two loads of the table. The bound is the same on both sides.
+#
+# With a driving cell on the inputs, each input's check follows the transition at the pin, measured
+# on the layout with an ideal ramp there. The top computes that transition and the driver's delay
+# with the pin's whole capacitance as one lump, where flat timing sees the wire's resistance shield
+# part of it, so an input may differ by more: the sessions with the driver give a bound of their
+# own for the inputs.
 BOUND_PS = 1.0
 
 KINDS = ("setup", "hold", "late_hold", "wire")
@@ -79,9 +85,15 @@ def summary(values):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         raise SystemExit(USAGE)
-    corner, flat_path, model_path = sys.argv[1:]
+    corner, flat_path, model_path = sys.argv[1:4]
+    input_bound = BOUND_PS
+    if len(sys.argv) == 5:
+        try:
+            input_bound = float(sys.argv[4])
+        except ValueError:
+            raise SystemExit(USAGE)
     flat = slacks(flat_path)
     model = slacks(model_path)
 
@@ -137,7 +149,8 @@ def main():
 
     for kind in differences:
         for name, difference in sorted(differences[kind].items()):
-            low, high = -BOUND_PS, BOUND_PS
+            bound = input_bound if flat[name][0] == "input" else BOUND_PS
+            low, high = -bound, bound
             if not low <= difference <= high:
                 failures.append((port_class(name, flat[name][0]), kind, name, difference, low, high))
 
@@ -155,7 +168,11 @@ def main():
                   f" first {members[0][2]}")
     if failures:
         sys.exit(1)
-    print(f"views_top {corner}: every port within {BOUND_PS} ps of flat timing")
+    if input_bound == BOUND_PS:
+        print(f"views_top {corner}: every port within {BOUND_PS} ps of flat timing")
+    else:
+        print(f"views_top {corner}: every output within {BOUND_PS} ps and every input within {input_bound} ps of"
+              " flat timing")
 
 
 if __name__ == "__main__":

@@ -19,6 +19,30 @@ library (hondo_pd_SS_max) {
         }
       }
     }
+    pin("prim_in_valid") {
+      direction : input;
+      capacitance : 1.2000;
+      timing() {
+        related_pin : "clk_core";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("40.00000");
+        }
+        fall_constraint(scalar) {
+          values("42.00000");
+        }
+      }
+      timing() {
+        related_pin : "clk_core";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("20.00000");
+        }
+        fall_constraint(scalar) {
+          values("22.00000");
+        }
+      }
+    }
     pin("eng0_valid") {
       direction : output;
       capacitance : 0.2000;

@@ -1,0 +1,139 @@
+Run 11: the release rebuild again, and views measured on the layout
+===================================================================
+
+The build folder of run 10's release rebuild had not come back, so this run started the rebuild
+again, first thing in the session: a fresh clone of commit f9c2f85 with an empty build folder,
+``make release`` on the Makefile's eight threads from 05:12 UTC on 2026-12-26. Beside it, the
+views were changed so that a top sees the wire to each output pin and the edge at each input, and
+the new views were written and compared with flat timing on the base flow's layout of this
+rebuild, read from its build folder without changing it.
+
+The stage hashes are the same at f9c2f85 and at the commits of this run (``eco6``
+4ef256f18def2564, ``eco900`` e8c120ae74eb53ed): the commits change the views, their checks and
+the documents, and no stage's inputs.
+
+Release rebuild
+---------------
+
+The base flow reached its GDS at 07:19, 2 h 7 min after the start as in run 10, with the same
+figures as runs 3 to 10::
+
+    tns max -12.79
+    worst slack max -12.79
+    worst slack min -10.74
+    [INFO DRT-0199]   Number of violations = 25672.
+    [INFO DRT-0199]   Number of violations = 4415.
+    [INFO DRT-0199]   Number of violations = 3278.
+    [INFO DRT-0199]   Number of violations = 145.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first lines are the global route's timing (build/flow/grt_timing.txt).
+
+Views measured on the layout
+----------------------------
+
+``write_timing_model`` writes each clock-to-output table from the load curve of the cell that
+drives the output, indexed by the total capacitance on the output's net, which a top counts as its
+own load plus the pin's capacitance. The pin's capacitance is the wire inside the block, up to
+27 fF at ``scan_out``, and its resistance does not enter the table: under the top's load the
+output comes later at the pin than the table says. Its input checks are single figures taken with
+an ideal edge at the pin.
+
+``flow/views.tcl`` now keeps the model under ``raw/`` and measures, in the same one-corner session
+without drivers, loads or derates:
+
+- at every output, under each of the ten loads of the model's two templates (1.44 to 737.28 fF)
+  on all outputs at once, the late and early arrival and transition at the pin, reading the SPEF
+  again after each ``set_load`` (a load set after the SPEF is timed on the old reduction of the
+  wire, which gives the model's own figures);
+- at every input, under input transitions of 0 to 320 ps, the setup and hold slack of each edge.
+
+``scripts/views_tables.py`` writes both libraries from the model and these figures: each output's
+four tables are the measured late (``_max``) or early (``_min``) figures, indexed at the load plus
+the pin's capacitance, and each input check becomes a table over the transition at the pin, the
+model's figure plus how much the slack falls from the ideal edge. It stops where a measured
+arrival lies more than 1 ps below the model's own figure at the same total load, and on missing
+or cut figures (``ci-bad`` runs it on tests/cases/views with four bad inputs).
+
+On the base layout::
+
+    views_tables: .../hondo_pd_SS_max.lib and .../hondo_pd_SS_min.lib written, 1337 clocked outputs
+      measured at 10 loads from 1.44 to 737.28 fF
+    views_tables: 4076 input checks at 7 transitions from 0 to 320 ps
+    views_tables: late arrival above the model's own at the same total load: 0.1 to 1251.2 ps
+      (most scan_out[13] fall at 368.64 fF)
+    views_tables: early arrival below the late one: 6.5 to 320.3 ps (most eng1_data[106] fall at 1.44 fF)
+    views_tables: setup check above the ideal edge's: 0.0 to 64.0 ps (most l2_in_data[417] fall at 320 ps)
+    views_tables: hold check above the ideal edge's: -64.0 to 0.0 ps (most scan_in[9] rise at 0 ps)
+
+The FF library gave the same kind of figures (late arrival up to 1,280.9 ps above the model at
+``scan_out[13]`` and 368.64 fF, setup check up to 44.9 ps above the ideal edge's).
+
+``make views-top`` now times each corner twice, with an ideal edge at every input and with the
+SDC's ``BUFx2_ASAP7_75t_L`` on every input but the clocks. The bound is 1 ps for every port, where
+it was 2 ps beside each output's wire growth, and 6 ps for the inputs under the driver. On the
+base layout (the targets run with the base flow's results in place of the final ones), model minus
+flat slack in ps over the 2,427 timed ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver, corner
+     - setup (min, median, max)
+     - hold (min, median, max)
+     - wire growth
+   * - none, SS
+     - -0.05, 0.00, +0.14
+     - -0.12, 0.00, +0.11
+     - up to 18.8
+   * - none, FF
+     - -0.13, 0.00, +0.15
+     - -0.12, 0.00, +0.14
+     - up to 18.3
+   * - BUFx2, SS
+     - -4.63, -0.01, +0.14
+     - -0.12, +0.01, +4.94
+     - up to 18.8
+   * - BUFx2, FF
+     - -4.49, -0.01, +0.15
+     - -0.12, +0.01, +3.92
+     - up to 18.3
+
+::
+
+    views_top WC: every port within 1.0 ps of flat timing
+    views_top BC: every port within 1.0 ps of flat timing
+    views_top WC: every output within 1.0 ps and every input within 6.0 ps of flat timing
+    views_top BC: every output within 1.0 ps and every input within 6.0 ps of flat timing
+
+Under the driver the inputs that differ most are ``eng*_ready`` (hold 4.9 ps optimistic through
+the views at SS), ``prim_in_data[0]`` (2.9 ps) and ``l2_in_data[36]`` (2.1 ps). The top computes
+the driver's delay and the pin's edge with the pin's whole capacitance as one lump, where flat
+timing sees the wire's resistance shield part of it. With the model's scalar checks, the same
+inputs were up to 13.2 ps optimistic for setup at SS (``l2_in_data[36]``).
+
+``make views-top-bad`` failed on all four bad inputs::
+
+    FAIL views_top: BC prim_in_data input setup: 450 of 512 ports outside the bound, worst
+      prim_in_data[256] by -56.441 ps against -1.0 to 1.0 ps
+    FAIL views_top: BC eng*_data output hold: 768 of 768 ports outside the bound, worst eng0_data[47]
+      by 219.751 ps against -1.0 to 1.0 ps
+    FAIL views_top: BC scan_out output setup: 16 of 16 ports outside the bound, worst scan_out[13]
+      by 17.371 ps against -1.0 to 1.0 ps
+    FAIL views_top: WC l2_in_data input setup: 328 of 512 ports outside the bound, worst
+      l2_in_data[36] by 13.234 ps against -6.0 to 6.0 ps
+
+They are the SS views read at FF, the late view read for early paths too, ``write_timing_model``'s
+own view read as the late view, and that view again at SS under the driver.
+
+Not run or unchecked
+--------------------
+
+- The views of the final layouts with the measured tables, and their comparisons, wait for the
+  release rebuild.
+- The view session now reads the SPEF eleven times and took about 10 min a corner on four threads,
+  where it took 2.
+- The input bound of 6 ps holds for ``BUFx2``; no other driver was compared.
+- The clock-tree paths stay single figures taken with an ideal clock edge.

@@ -77,7 +77,7 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 10; review draws, runs 7 and 9 |
 | cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count | | sign-off, run 10 |
 | SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 10 |
-| views against flat timing | every port within 2 ps beside its wire, setup and hold | pass at SS and FF | pass at SS and FF | `views-top`, `views-top-900`, run 10 |
+| views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | not yet run on the final layouts with the measured tables; base layout: pass, worst 0.15 ps, inputs under BUFx2 4.9 ps (run 11) | not yet run | `views-top`, `views-top-900`; run 10's views (old tables, 2 ps beside the wire) passed |
 
 Every figure of run 10 equals that of runs 6 and 8, which first signed off
 these layouts (commits 43bbaf4 and fd16f59). Run 7 had rebuilt the 870 MHz
@@ -87,10 +87,16 @@ eight threads, to the same figures.
 ## Release 1.0
 
 Release 1.0 is **not yet made**. Its rebuild from a fresh clone with an
-empty build folder (`make signoff`, then `make signoff-900`) started from
-commit 4bf5372, whose stage hashes equal this commit's, in run 10 at 23:18
-UTC on 2026-12-25. The base flow and round 1 matched runs 3 to 9 exactly, and the run was in round 2's full route when the session ended (about 05:10 UTC). The rebuild, the views and their
-comparisons of that run, and CI on the release commit are what remain.
+empty build folder (`make release`: both sign-offs, the release bars, the
+views of both revisions and their comparisons) started again in run 11 at
+05:12 UTC on 2026-12-26 from commit f9c2f85, since the build folder of run
+10's attempt had not come back. The base flow reached its GDS at 07:19 with
+the figures of runs 3 to 10. The commits of run 11 change the views, their
+checks and the documents, and no stage's inputs: the stage hashes are the
+same (`eco6` 4ef256f18def2564, `eco900` e8c120ae74eb53ed), and the
+release run takes the views from the commit that it is moved to before its
+views step. The sign-offs from that build folder, the views and their
+comparisons, and CI on the release commit are what remain.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
 `make views-900` (900 MHz, build/views_900), written from its final layout.
@@ -108,21 +114,27 @@ doc/integration.rst describes it for the top-level owner.
 | `hondo_pd.pins` | pin placement written from the layout |
 
 Closed: both sign-offs with every group, the final checks and both scan
-shifts; the views of both signed-off layouts with hold through early
-libraries, each compared with flat timing at SS and FF (run 10); the pin
-order of both abstracts and written pin files against flow/hondo_pd.pins.
+shifts (run 10, on a kept build folder); the pin order of both abstracts
+and written pin files against flow/hondo_pd.pins (run 10); views with
+measured output tables and input checks, compared with flat timing at SS
+and FF on the base layout (run 11).
 
 Open:
 
 - The release rebuild above has not ended, so no sign-off has run from a
-  clean build folder at this commit, and CI has not run on it.
+  clean build folder at this commit, and the views of the final layouts
+  with the measured tables have not been written or compared.
 - DRC ran on windows that cover 98.8% of the rows' area of each layout
   (21 draws each, runs 7 and 10), not on the whole die.
-- The views' clock-to-output tables follow only the driving cell's load
-  curve, so under the top's load an output reads early by up to its wire's
-  growth (up to 17.2 ps at `scan_out`, run 10). The early views'
-  transition tables are the late ones. doc/integration.rst lists these
-  limits with their figures.
+- The views' output tables and input checks are now measured on the
+  layout (run 11), so that a top sees the wire to each output pin and the
+  edge at each input; the views of run 10 read `scan_out` up to 15.8 ps
+  early and must not be used. Under the SDC's `BUFx2` driver the inputs
+  still differ from flat timing by up to 4.9 ps (`eng*_ready`, hold
+  optimistic, base layout), since a top lumps the pin's capacitance on its
+  driver; the clock-tree paths are single figures at an ideal clock edge.
+  doc/integration.rst lists these limits with their figures. The views of
+  the final layouts with the measured tables come from the release run.
 - The limits file asks at least 34.5 ps of setup uncertainty at any
   period, where the requirements give 3% of the period (33.3 ps at
   1.111 ns). The 900 MHz revision is timed with 34.5 ps, so it meets both;
@@ -178,10 +190,10 @@ Other targets:
 | `make eco-slew-bad` | the slew and hold round's three checks (missing or non-empty violation report, a net left without wires) on bad inputs (`flow/eco_slew_bad.tcl`), each of which must stop it |
 | `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
 | `make eco900`, `signoff-900`, `views-900` | the first 900 MHz round on the 870 MHz revision's final layout: threshold-voltage swaps only (`flow/eco_vt.tcl`), with the SDC resolved at 1,111 ps and the setup uncertainty of constraints/hondo_pd_func_900.sdc (`flow/eco_sdc.tcl`), no new route; its sign-off with signoff/hondo_pd_900.toml, the final checks and the scan shift (`scan-shift-900`); its hand-off views under build/views_900 |
-| `make views` | the hand-off set of the 870 MHz revision under build/views: GDS, LEF abstract, Liberty at SS and FF with late (`_max`) and early (`_min`) clock-to-output arrivals (one corner a session, without the SDC's driving cells, loads and derates), netlist, SPEF, an SDC for each mode that stands alone (`flow/views_sdc.tcl`), and the pin-order file written from the layout, checked against flow/hondo_pd.pins with the LEF (`scripts/check_pin_order.py`) |
+| `make views` | the hand-off set of the 870 MHz revision under build/views: GDS, LEF abstract, Liberty at SS and FF with late (`_max`) and early (`_min`) clock-to-output arrivals (one corner a session, without the SDC's driving cells, loads and derates; output tables and input checks measured on the layout, `scripts/views_tables.py`), netlist, SPEF, an SDC for each mode that stands alone (`flow/views_sdc.tcl`), and the pin-order file written from the layout, checked against flow/hondo_pd.pins with the LEF (`scripts/check_pin_order.py`) |
 | `make views-bad` | the views' driving-cell and load checks on bad inputs (the SDC's drivers kept, then its loads kept), each of which must stop it, and the SDC check on the functional SDC without its loads |
-| `make views-top`, `views-top-900` | a top that holds the block as its late and early views alone, timed one corner a session against flat timing of the final database (`scripts/views_top.tcl`), and the two compared port by port for setup and hold (`scripts/views_top_compare.py`); they read the views as `make views` and `make views-900` left them |
-| `make views-top-bad` | the comparison on two bad inputs: the FF session reads the SS views, which must fail on the primitive inputs, and it reads the late view for early paths too, which must fail on the hold of the engine outputs |
+| `make views-top`, `views-top-900` | a top that holds the block as its late and early views alone, timed one corner a session against flat timing of the final database (`scripts/views_top.tcl`), with ideal input edges and again with the SDC's `BUFx2` on the inputs, and the two compared port by port for setup and hold (`scripts/views_top_compare.py`); they read the views as `make views` and `make views-900` left them |
+| `make views-top-bad` | the comparison on four bad inputs: the FF session reads the SS views (must fail on the primitive inputs), the late view for early paths too (hold of the engine outputs), `write_timing_model`'s own view (setup of `scan_out`), and that view again at SS under the driver (setup of `l2_in_data`) |
 | `make pin-order-bad`, `pin-order-cases` | the pin-order check on the written file of build/views with two bits swapped, and on a 14-pin case in tests/cases/pin_order, each bad input of which must fail |
 | `make unit-picture`, `unit-picture-900` | a placement map of the final layout with each unit in its own colour, the SRAMs and the pin groups (`scripts/unit_map.tcl`, `scripts/unit_picture.py`) |
 | `make -j2 drc-coverage` | sign-off's DRC on the final GDS at seeds 1 to 20, each with its own folder, and the share of the die and of the rows that their windows and sign-off's own cover (`scripts/drc_coverage.py`); `make drc-coverage-bad` gives it a failed report, on which it must stop |
