@@ -128,6 +128,13 @@ inputs were up to 13.2 ps optimistic for setup at SS (``l2_in_data[36]``).
 They are the SS views read at FF, the late view read for early paths too, ``write_timing_model``'s
 own view read as the late view, and that view again at SS under the driver.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of cff394a, with an empty HOME, passed in 814 s (13.6 min) while the
+release rebuild ran its round 1 route on eight threads beside it. Its bad inputs now include the
+four cases of ``scripts/views_tables.py`` in tests/cases/views.
+
 Not run or unchecked
 --------------------
 

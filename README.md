@@ -155,8 +155,9 @@ ASAP7 platform), Yosys 0.69 with read_slang, Verilator 5.046, Icarus
 Verilog 13.0, SymbiYosys 0.68 with Z3 4.13.3, KLayout 0.30.8 and signoff
 1.6d. CI (`.ci/run` from a fresh clone with an empty HOME) passed on
 d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9), on f933479 in
-9.7 min at its landing, and on 2828079 in 10.3 min beside the release
-rebuild (run 10).
+9.7 min at its landing, on 2828079 in 10.3 min beside the release
+rebuild (run 10), and on cff394a in 13.6 min beside the release rebuild
+(run 11).
 
 ## Tools
 
