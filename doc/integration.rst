@@ -65,7 +65,8 @@ the top's load its delay grows, which such a table leaves out. Every
 output's four tables (delay and transition, rising and falling) in both
 libraries are therefore measured on the layout: the late and early arrival
 and transition at the pin, with the extracted parasitics, under external
-loads of 1.44 to 737.28 fF (the ten loads of the model's two templates).
+loads of 1.44 to 737.28 fF (the ten loads of the model's two templates and
+the geometric midpoints between them, 19 in all).
 Each table is indexed at the external load plus the pin's capacitance,
 since a top counts that capacitance, which is the wire inside the block
 (up to 27 fF at ``scan_out``), into the total load of the net.
@@ -405,10 +406,10 @@ differences, model minus flat slack in ps, over all 2,427 timed ports:
 =======  ======  ==================  ==================  ==============
 driver   corner  setup (min, max)    hold (min, max)     wire growth
 =======  ======  ==================  ==================  ==============
-none     SS      -0.05 to +0.14      -0.12 to +0.11      up to 18.8 ps
-none     FF      -0.13 to +0.15      -0.12 to +0.14      up to 18.3 ps
-BUFx2    SS      -4.63 to +0.14      -0.12 to +4.94      up to 18.8 ps
-BUFx2    FF      -4.49 to +0.15      -0.12 to +3.92      up to 18.3 ps
+none     SS      -0.14 to +0.10      -0.08 to +0.10      up to 18.8 ps
+none     FF      -0.14 to +0.12      -0.09 to +0.13      up to 18.3 ps
+BUFx2    SS      -4.63 to +0.10      -0.08 to +4.94      up to 18.8 ps
+BUFx2    FF      -4.49 to +0.12      -0.09 to +3.92      up to 18.3 ps
 =======  ======  ==================  ==================  ==============
 
 Under the driver the largest input differences are at ``eng*_ready``
@@ -430,9 +431,15 @@ in the release run's record.
 
 The views have these limits:
 
-- Between two of the ten loads and of the seven input transitions a table
+- Between two of the 19 loads and of the seven input transitions a table
   is interpolated linearly. Beyond 737.28 fF and 320 ps the tool
   extrapolates.
+- At four times the SDC's loads (20 fF on every output, 40 fF on the
+  engine outputs) the outputs read up to 1.7 ps off flat timing, the most
+  at ``eng4_data[37]`` (setup 1.6 ps pessimistic, hold 1.7 ps
+  optimistic; base layout, run 11, a one-off session with those loads).
+  With the templates' ten loads alone it was 2.3 ps, so the interpolation
+  explains only part of it; the rest was not traced.
 - The output tables were measured with every output loaded at once, and
   the input tables with every input at the same transition.
 - The input bound above holds for ``BUFx2``. The error depends on the

@@ -81,7 +81,7 @@ write_timing_model -library_name hondo_pd_${flavor}_max -cell_name hondo_pd $mod
 # LOADS OF THE OUTPUT TABLES
 # The one-dimensional templates over the total output net capacitance, in fF as the SDC's loads.
 # The model picks a template for each output by the strength of its driving cell, and every output
-# is measured at each load of any template.
+# is measured at each load of any template and between them.
 set fh [open $model_lib]
 set text [read $fh]
 close $fh
@@ -108,7 +108,14 @@ if {$loads eq ""} {
   puts "views: FAIL no output load template in $model_lib"
   exit 1
 }
+# A geometric midpoint between each two loads halves the steps of the linear interpolation: with the
+# templates' loads alone, outputs at 40 fF read up to 2.3 ps off flat timing (base layout, run 11).
 set loads [lsort -real -unique $loads]
+set points {}
+foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
+  lappend points $low [format %.5f [expr {sqrt($low * $high)}]]
+}
+set loads [concat $points [lindex $loads end]]
 puts "views: $templates output load templates, measured at $loads fF"
 
 # ARRIVALS AT THE OUTPUTS

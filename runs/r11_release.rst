@@ -31,6 +31,18 @@ figures as runs 3 to 10::
 
 The first lines are the global route's timing (build/flow/grt_timing.txt).
 
+Detailed route at seven threads
+-------------------------------
+
+A full rebuild takes longer than a session's landing window, mostly in its three full detailed
+routes. To see whether the router gives the same result at another thread count, the base flow's
+detailed route ran again from this rebuild's global route (``5_1_grt.odb``) in a scratch folder
+at seven threads, beside the release rebuild. Through 70% of its first iteration its violation
+counts were the eight-thread route's (0, 0, 5,719, 5,719, 5,719, 11,156, 11,156). It was stopped
+after 31 min, when the two routes together left 4 GB of the machine's memory free and the
+release rebuild's round 1 could have been killed. The question stays open, and every stage stays
+at eight threads. The test and CI beside it slowed round 1 of the rebuild.
+
 Views measured on the layout
 ----------------------------
 
@@ -45,7 +57,7 @@ an ideal edge at the pin.
 without drivers, loads or derates:
 
 - at every output, under each of the ten loads of the model's two templates (1.44 to 737.28 fF)
-  on all outputs at once, the late and early arrival and transition at the pin, reading the SPEF
+  and the geometric midpoints between them, 19 loads in all, on all outputs at once, the late and early arrival and transition at the pin, reading the SPEF
   again after each ``set_load`` (a load set after the SPEF is timed on the old reduction of the
   wire, which gives the model's own figures);
 - at every input, under input transitions of 0 to 320 ps, the setup and hold slack of each edge.
@@ -60,16 +72,20 @@ or cut figures (``ci-bad`` runs it on tests/cases/views with four bad inputs).
 On the base layout::
 
     views_tables: .../hondo_pd_SS_max.lib and .../hondo_pd_SS_min.lib written, 1337 clocked outputs
-      measured at 10 loads from 1.44 to 737.28 fF
+      measured at 19 loads from 1.44 to 737.28 fF
     views_tables: 4076 input checks at 7 transitions from 0 to 320 ps
-    views_tables: late arrival above the model's own at the same total load: 0.1 to 1251.2 ps
-      (most scan_out[13] fall at 368.64 fF)
+    views_tables: late arrival above the model's own at the same total load: 0.1 to 1770.5 ps
+      (most scan_out[13] fall at 521.336 fF)
     views_tables: early arrival below the late one: 6.5 to 320.3 ps (most eng1_data[106] fall at 1.44 fF)
     views_tables: setup check above the ideal edge's: 0.0 to 64.0 ps (most l2_in_data[417] fall at 320 ps)
     views_tables: hold check above the ideal edge's: -64.0 to 0.0 ps (most scan_in[9] rise at 0 ps)
+    check_views: 2682 delay arcs, fast over slow from 0.524 to 0.656
+    check_views: 2682 delay arcs, fast over slow from 0.527 to 0.641
 
-The FF library gave the same kind of figures (late arrival up to 1,280.9 ps above the model at
-``scan_out[13]`` and 368.64 fF, setup check up to 44.9 ps above the ideal edge's).
+The FF library gave the same kind of figures (late arrival up to 1,811.9 ps above the model at
+``scan_out[13]`` and 521.336 fF, setup check up to 44.9 ps above the ideal edge's). The first
+version measured only the templates' ten loads; the midpoints were added after the check at four
+times the SDC's loads below.
 
 ``make views-top`` now times each corner twice, with an ideal edge at every input and with the
 SDC's ``BUFx2_ASAP7_75t_L`` on every input but the clocks. The bound is 1 ps for every port, where
@@ -85,20 +101,20 @@ flat slack in ps over the 2,427 timed ports:
      - hold (min, median, max)
      - wire growth
    * - none, SS
-     - -0.05, 0.00, +0.14
-     - -0.12, 0.00, +0.11
+     - -0.14, 0.00, +0.10
+     - -0.08, 0.00, +0.10
      - up to 18.8
    * - none, FF
-     - -0.13, 0.00, +0.15
-     - -0.12, 0.00, +0.14
+     - -0.14, 0.00, +0.12
+     - -0.09, 0.00, +0.13
      - up to 18.3
    * - BUFx2, SS
-     - -4.63, -0.01, +0.14
-     - -0.12, +0.01, +4.94
+     - -4.63, -0.01, +0.10
+     - -0.08, +0.01, +4.94
      - up to 18.8
    * - BUFx2, FF
-     - -4.49, -0.01, +0.15
-     - -0.12, +0.01, +3.92
+     - -4.49, -0.01, +0.12
+     - -0.09, +0.01, +3.92
      - up to 18.3
 
 ::
@@ -128,6 +144,14 @@ inputs were up to 13.2 ps optimistic for setup at SS (``l2_in_data[36]``).
 They are the SS views read at FF, the late view read for early paths too, ``write_timing_model``'s
 own view read as the late view, and that view again at SS under the driver.
 
+A one-off pair of sessions with four times the SDC's loads (20 fF on every output, 40 fF on the
+engine outputs, ideal input edges; ``scripts/views_top.tcl`` with those two lines changed, not
+committed) put 35 engine outputs outside the 1 ps bound at both corners, the most
+``eng4_data[37]``: 2.3 ps with the templates' ten loads, 1.7 ps with the midpoints (hold
+optimistic, setup as much pessimistic). The wire growth there is up to 75 ps. Halving the
+interpolation steps did not halve the error, so part of it has another cause, which was not
+traced.
+
 CI
 --
 
@@ -140,7 +164,9 @@ Not run or unchecked
 
 - The views of the final layouts with the measured tables, and their comparisons, wait for the
   release rebuild.
-- The view session now reads the SPEF eleven times and took about 10 min a corner on four threads,
-  where it took 2.
+- The view session now reads the SPEF 20 times and took about 6 min a corner on three threads
+  beside the release rebuild, where it took 2.
+- The 1 ps bound is not met at four times the SDC's loads (1.7 ps at ``eng4_data[37]``), and the
+  part of that error which interpolation does not explain was not traced.
 - The input bound of 6 ps holds for ``BUFx2``; no other driver was compared.
 - The clock-tree paths stay single figures taken with an ideal clock edge.

@@ -77,7 +77,7 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 10; review draws, runs 7 and 9 |
 | cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count | | sign-off, run 10 |
 | SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 10 |
-| views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | not yet run on the final layouts with the measured tables; base layout: pass, worst 0.15 ps, inputs under BUFx2 4.9 ps (run 11) | not yet run | `views-top`, `views-top-900`; run 10's views (old tables, 2 ps beside the wire) passed |
+| views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | not yet run on the final layouts with the measured tables; base layout: pass, worst 0.14 ps, inputs under BUFx2 4.9 ps (run 11) | not yet run | `views-top`, `views-top-900`; run 10's views (old tables, 2 ps beside the wire) passed |
 
 Every figure of run 10 equals that of runs 6 and 8, which first signed off
 these layouts (commits 43bbaf4 and fd16f59). Run 7 had rebuilt the 870 MHz
