@@ -415,8 +415,8 @@ BUFx2    FF      -4.49 to +0.12      -0.09 to +3.92      up to 18.3 ps
 Under the driver the largest input differences are at ``eng*_ready``
 (hold up to 4.9 ps optimistic through the views, setup as much
 pessimistic), then ``prim_in_data[0]`` (2.9 ps) and ``l2_in_data`` (up
-to 2.1 ps). A top should leave that much hold margin at the inputs. The wire
-growth is how much later the top's load makes an output at the pin than
+to 2.1 ps). A top should leave that much hold margin at the inputs. The
+wire growth is how much later the top's load makes an output at the pin than
 at its driving cell. ``write_timing_model``'s own view leaves both out:
 read in place of the late view, it makes the comparison fail at
 ``scan_out`` by 17.4 ps at FF, and under the driver at ``l2_in_data`` by
@@ -461,5 +461,5 @@ The views have these limits:
   as well, which was optimistic by up to 305.6 ps at SS and 219.8 ps at FF
   at ``eng*_data`` (base layout, run 9). The ``_min`` libraries remove that
   error, and views from those earlier runs must not be used. Read for early
-  paths too, the late view still fails the comparison by up to 208 ps at
-  ``eng*_data`` at FF (``make views-top-bad``, run 10).
+  paths too, the late view still fails the comparison by up to 219.8 ps at
+  ``eng*_data`` at FF (``make views-top-bad``, base layout, run 11).
