@@ -57,6 +57,9 @@ from the final database and its extracted parasitics.
    * - ``hondo_pd.pins``
      - The pin placement written from the layout, one line a pin with its
        edge, layer and centre, in order along each edge.
+   * - ``clock_edge_SS.txt``, ``clock_edge_FF.txt``
+     - How much later the registers see each clock for a given edge at
+       its pin than with the ideal edge of the timing views.
 
 The timing model of each corner comes from ``write_timing_model``, whose
 clock-to-output tables follow only the load curve of the cell that drives
@@ -444,10 +447,24 @@ The views have these limits:
   the input tables with every input at the same transition.
 - The input bound above holds for ``BUFx2``. The error depends on the
   driver, and it was not measured with any other.
-- The clock-tree paths of ``clk_core`` and ``clk_reg`` are single figures
-  taken with an ideal clock edge at the pin. The top's clock tree drives
-  the pin, and a slower edge there delays every register of the block
-  alike, which the views do not follow.
+- Every arc of the views is taken with an ideal clock edge at
+  ``clk_core`` and ``clk_reg``. The top's clock tree drives those pins,
+  and a slower edge there delays every register of the block alike,
+  which the views do not follow. The top must add that delay to the
+  block's clock at the pin. ``clock_edge_SS.txt`` and
+  ``clock_edge_FF.txt`` in the views give it for edges of 10 to 320 ps.
+  On the base layout in run 11 (rising edge, least and most latency of
+  the registers alike within 0.1 ps):
+
+  =================  ==========  ==========  ==========
+  edge at pin        20 ps       40 ps       80 ps
+  =================  ==========  ==========  ==========
+  ``clk_core`` SS    +5.9 ps     +11.8 ps    +19.9 ps
+  ``clk_reg`` SS     +5.8 ps     +11.9 ps    +20.3 ps
+  ``clk_core`` FF    +4.5 ps     +7.8 ps     +12.2 ps
+  ``clk_reg`` FF     +4.7 ps     +8.2 ps     +12.7 ps
+  =================  ==========  ==========  ==========
+
 - The SRAM has a typical-only model, which the block's constraints derate
   by 10% at every corner. No port path passes through an SRAM, since the
   engine outputs come from the skid flops, but the block's internal

@@ -201,7 +201,62 @@ puts $fh "end $listed"
 close $fh
 set_input_transition 0 [all_inputs -no_clocks]
 
-set files [list $model_lib $out/arrivals_$flavor.txt $out/inputs_$flavor.txt]
+# CLOCK EDGE AT THE CLOCK PINS
+# Every arc of the views is taken with an ideal edge at the clock pins, where the top's tree gives a
+# slower one, which delays every register of the block alike. clock_edge_$flavor.txt gives, for each
+# clock and edge at its pin, how much later the registers' clock pins see the rising and falling
+# clock than with the ideal edge, least and most latency, for the top to add to its clock at the
+# pin. The least and most latency at the ideal edge are the model's clock tree paths.
+set clock_ports {}
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set fh [open $out/clock_edge_$flavor.txt w]
+puts $fh "# clock transition(ps) later than the ideal edge: least_rise most_rise least_fall most_fall (ps)"
+set listed 0
+foreach slew $slews {
+  set_input_transition $slew [get_ports $clock_ports]
+  foreach clock [lsort $clock_names] {
+    foreach edge {rise fall} {
+      set least($edge) ""
+      set most($edge) ""
+    }
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      foreach edge {rise fall} {
+        set early [get_property $pin arrival_min_$edge]
+        set late [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $early] && abs($early) < 1e20 && ($least($edge) eq "" || $early < $least($edge))} {
+          set least($edge) $early
+        }
+        if {[string is double -strict $late] && abs($late) < 1e20 && ($most($edge) eq "" || $late > $most($edge))} {
+          set most($edge) $late
+        }
+      }
+    }
+    set fields {}
+    foreach value [list $least(rise) $most(rise) $least(fall) $most(fall)] key {least_rise most_rise least_fall most_fall} {
+      if {$value eq ""} {
+        puts "views: FAIL no clock arrival at the registers of $clock"
+        exit 1
+      }
+      if {$slew == 0} {
+        set ideal($clock,$key) $value
+      }
+      lappend fields [format %.3f [expr {$value - $ideal($clock,$key)}]]
+    }
+    puts $fh "$clock $slew [join $fields { }]"
+    incr listed
+  }
+}
+puts $fh "end $listed"
+close $fh
+set_input_transition 0 [get_ports $clock_ports]
+
+set files [list $model_lib $out/arrivals_$flavor.txt $out/inputs_$flavor.txt $out/clock_edge_$flavor.txt]
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $out/hondo_pd.lef
   write_verilog -remove_cells [list {*}[get_lib_cells -quiet */FILLER*] {*}[get_lib_cells -quiet */TAPCELL*] \

@@ -152,6 +152,44 @@ optimistic, setup as much pessimistic). The wire growth there is up to 75 ps. Ha
 interpolation steps did not halve the error, so part of it has another cause, which was not
 traced.
 
+Clock edge at the clock pins
+----------------------------
+
+Every arc of the views is taken with an ideal edge at ``clk_core`` and ``clk_reg``. A one-off
+session on the base layout set input transitions on the two clock ports and took the least and
+most clock arrival at the registers' clock pins: at the ideal edge they equal the model's
+``min_clock_tree_path`` and ``max_clock_tree_path`` (194.128 and 331.085 ps rising at SS), and a
+slower edge moves every register alike, least and most latency within 0.1 ps of each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - 20 ps
+     - 40 ps
+     - 80 ps
+   * - ``clk_core``, SS
+     - +5.9 ps
+     - +11.8 ps
+     - +19.9 ps
+   * - ``clk_reg``, SS
+     - +5.8 ps
+     - +11.9 ps
+     - +20.3 ps
+   * - ``clk_core``, FF
+     - +4.5 ps
+     - +7.8 ps
+     - +12.2 ps
+   * - ``clk_reg``, FF
+     - +4.7 ps
+     - +8.2 ps
+     - +12.7 ps
+
+The views do not follow this, since their output tables and input checks would need a second
+axis over the clock's edge. ``flow/views.tcl`` now writes these shifts for edges of 0 to 320 ps
+into ``clock_edge_SS.txt`` and ``clock_edge_FF.txt`` of the hand-off, and the integration notes
+tell the top to add them to its clock at the pin.
+
 CI
 --
 
@@ -169,4 +207,5 @@ Not run or unchecked
 - The 1 ps bound is not met at four times the SDC's loads (1.7 ps at ``eng4_data[37]``), and the
   part of that error which interpolation does not explain was not traced.
 - The input bound of 6 ps holds for ``BUFx2``; no other driver was compared.
-- The clock-tree paths stay single figures taken with an ideal clock edge.
+- Every arc of the views stays taken with an ideal clock edge; the shift for a slower edge is a
+  separate file that the top must apply by hand, and the comparison does not test it.

@@ -112,6 +112,7 @@ doc/integration.rst describes it for the top-level owner.
 | `hondo_pd.spef` | parasitics of the kit's one extraction rule set, for both corners |
 | `hondo_pd_func.sdc`, `hondo_pd_shift.sdc` | constraints of each mode, standing alone, with the specified drivers, loads and derates |
 | `hondo_pd.pins` | pin placement written from the layout |
+| `clock_edge_SS.txt`, `clock_edge_FF.txt` | how much later the registers see each clock for a given edge at its pin than with the views' ideal edge |
 
 Closed: both sign-offs with every group, the final checks and both scan
 shifts (run 10, on a kept build folder); the pin order of both abstracts
@@ -132,7 +133,9 @@ Open:
   early and must not be used. Under the SDC's `BUFx2` driver the inputs
   still differ from flat timing by up to 4.9 ps (`eng*_ready`, hold
   optimistic, base layout), since a top lumps the pin's capacitance on its
-  driver; the clock-tree paths are single figures at an ideal clock edge.
+  driver. Every arc assumes an ideal edge at the clock pins: a 40 ps edge
+  there delays the registers by 11.8 ps at SS (base layout), which the
+  top must add to its clock at the pin (`clock_edge_*.txt` in the views).
   doc/integration.rst lists these limits with their figures. The views of
   the final layouts with the measured tables come from the release run.
 - The limits file asks at least 34.5 ps of setup uncertainty at any
