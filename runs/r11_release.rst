@@ -31,6 +31,26 @@ figures as runs 3 to 10::
 
 The first lines are the global route's timing (build/flow/grt_timing.txt).
 
+Round 1 reached its GDS at 09:48, 2 h 29 min after the base flow (1 h 58 min in run 10): CI, the
+seven-thread route test below and the view sessions of this run shared the machine with it. Its
+report (build/flow/eco.txt) has run 10's figures, and its route the same violations after each
+iteration::
+
+    ECO cells: 156 added, 4 resized, 0 removed
+    worst slack max 19.23
+    worst slack min 2.93
+    [INFO DRT-0199]   Number of violations = 24224.
+    [INFO DRT-0199]   Number of violations = 4118.
+    [INFO DRT-0199]   Number of violations = 3219.
+    [INFO DRT-0199]   Number of violations = 156.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Round 2 started at 09:48 and was in its full route when this session landed, so the rebuild
+stops in round 2 again, with every stage up to round 1 in its build folder
+(/var/cache/hondo_pd/release/build). The clone was moved forward to the landing commit, whose stage
+hashes are the same, so that ``make release`` can go on there from round 2 in the next session;
+if the folder has not come back, the rebuild starts again.
+
 Detailed route at seven threads
 -------------------------------
 

@@ -132,13 +132,13 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 58.2%
    * - 11
      - r11_release.rst
-     - No change to the layouts: the release rebuild from an empty folder started again (base flow
-       identical to runs 3 to 10); views with output tables and input checks measured on the
-       layout, compared with flat timing on the base layout within 1 ps (inputs under the BUFx2
-       driver within 6 ps)
-     - -12.79 ps (base flow's global route)
-     - -12.79 ps
-     - -10.74 ps (global route)
+     - No change to the layouts: the release rebuild from an empty folder started again and reached
+       round 1's GDS (identical to runs 4, 9 and 10), then stopped in round 2's route; views with
+       output tables and input checks measured on the layout, compared with flat timing on the
+       base layout within 1 ps (inputs under the BUFx2 driver within 6 ps)
+     - +19.2 ps (round 1's report)
+     - 0
+     - +2.9 ps (round 1's report)
      - 0 (base flow's global route)
-     - 0 router markers after the base flow's route
-     - 58.1% (base flow, as run 3)
+     - 0 router markers after round 1's full route
+     - 58.2% (as run 4)

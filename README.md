@@ -90,13 +90,16 @@ Release 1.0 is **not yet made**. Its rebuild from a fresh clone with an
 empty build folder (`make release`: both sign-offs, the release bars, the
 views of both revisions and their comparisons) started again in run 11 at
 05:12 UTC on 2026-12-26 from commit f9c2f85, since the build folder of run
-10's attempt had not come back. The base flow reached its GDS at 07:19 with
-the figures of runs 3 to 10. The commits of run 11 change the views, their
-checks and the documents, and no stage's inputs: the stage hashes are the
-same (`eco6` 4ef256f18def2564, `eco900` e8c120ae74eb53ed), and the
-release run takes the views from the commit that it is moved to before its
-views step. The sign-offs from that build folder, the views and their
-comparisons, and CI on the release commit are what remain.
+10's attempt had not come back. The base flow reached its GDS at 07:19 and
+round 1 at 09:48, both with the figures of runs 3 to 10, and round 2 was in
+its full route when run 11 ended, so the rebuild goes on from round 2 in
+the next session if its build folder comes back, and starts again if not.
+The commits of run 11 change the views, their checks and the documents, and
+no stage's inputs: the stage hashes are the same (`eco6` 4ef256f18def2564,
+`eco900` e8c120ae74eb53ed), and the clone was moved forward to this
+commit. The sign-offs from that build folder, the views and their
+comparisons on the final layouts, and CI on the release commit are what
+remain.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
 `make views-900` (900 MHz, build/views_900), written from its final layout.
