@@ -139,8 +139,11 @@ Open:
   driver. Every arc assumes an ideal edge at the clock pins: a 40 ps edge
   there delays the registers by 11.8 ps at SS (base layout), which the
   top must add to its clock at the pin (`clock_edge_*.txt` in the views).
-  doc/integration.rst lists these limits with their figures. The views of
-  the final layouts with the measured tables come from the release run.
+  At four times the SDC's loads the engine outputs read up to 1.7 ps off
+  flat timing (`eng4_data[37]`), beyond the 1 ps bound, for a cause only
+  partly traced. doc/integration.rst lists these limits with their
+  figures. The views of the final layouts with the measured tables come
+  from the release run.
 - The limits file asks at least 34.5 ps of setup uncertainty at any
   period, where the requirements give 3% of the period (33.3 ps at
   1.111 ns). The 900 MHz revision is timed with 34.5 ps, so it meets both;
