@@ -217,6 +217,15 @@ CI
 release rebuild ran its round 1 route on eight threads beside it. Its bad inputs now include the
 four cases of ``scripts/views_tables.py`` in tests/cases/views.
 
+Layout picture
+--------------
+
+.. image:: r10_units.png
+
+No layout changed in this run; the picture is run 10's placement map of ``eco6``. The base flow and
+round 1 of the rebuild are identical to runs 3 and 4, whose pictures are r03_route.png and
+r04_eco.png.
+
 Not run or unchecked
 --------------------
 
