@@ -231,7 +231,10 @@ clock         pin                 mode       period                setup uncerta
 The two clocks are asynchronous. Only the register port crosses between
 them, through two-flop synchronizers and qualified data bounded at 1.0 ns
 inside the block (constraints/hondo_pd_common.sdc). The top needs no
-relation between them. The setup uncertainty of ``clk_core`` is 3% of
+relation between them: either clock may run at any frequency up to its
+rated one, in any relation to the other, and the register port's
+acknowledge bound of 10 ``clk_reg`` cycles holds at the rated clocks
+(*Hondo-PD interface*). The setup uncertainty of ``clk_core`` is 3% of
 1,149 ps rounded up, and the 900 MHz revision keeps the same 34.5 ps
 because the limits file asks for it at any period
 (constraints/hondo_pd_func_900.sdc).
@@ -268,8 +271,11 @@ Both resets are asynchronous at the pins and active low. Each passes a
 two-flop synchronizer in the domain of its clock, assertion included, which
 lets the flops be scan flops with a synchronous reset. A reset takes effect
 from the third rising edge of its clock after the pin falls and ends on the
-third rising edge after the pin rises (*Hondo-PD interface*, Resets). Its
-clock must therefore run during the reset.
+third rising edge after the pin rises, the first at which the logic runs
+normally (*Hondo-PD interface*, Resets). Its clock must therefore run
+during the reset. Both resets must be applied at power-up, each with its
+clock running. After that, ``clk_reg`` may stop while ``reg_req`` and
+``reg_ack`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +287,8 @@ clock must therefore run during the reset.
    * - ``rst_core_n``
      - ``clk_core``
      - the binning pipeline, write buffers, FIFO pointers, output stages,
-       throttle, setup registers, counters, sequence number and the core
-       side of the register bridge
+       throttle, setup registers, ``STATUS``, counters, sequence number and
+       the core side of the register bridge
      - ``prim_in_ready`` and all ``engN_valid`` low
    * - ``rst_reg_n``
      - ``clk_reg``

@@ -11,6 +11,9 @@ reference model check.
 All ports are synchronous to ``clk_core`` except the register port and
 ``rst_reg_n``, which belong to ``clk_reg``, and the two resets, which are
 asynchronous at the pins. A cycle is a ``clk_core`` cycle unless stated.
+Either clock may run at any frequency up to its rated one, in any relation
+to the other. The acknowledge bound of 10 ``clk_reg`` cycles holds at the
+rated clocks.
 
 Ports
 -----
@@ -145,7 +148,8 @@ Primitive input
 A pair is transferred in a cycle where ``prim_in_valid`` and
 ``prim_in_ready`` are both high. Slot 0 is older than slot 1. Each slot
 carries its own valid bit, so a pair may hold zero, one or two primitives,
-and a slot whose valid bit is 0 is ignored entirely.
+and a slot whose valid bit is 0 is ignored entirely. A pair that has not
+been taken may be changed or withdrawn.
 
 The fields of a slot, with bit 0 the lowest bit of the slot:
 
@@ -262,17 +266,33 @@ Skew throttle
 
 The position of an engine is the sequence number of its oldest record that
 has not been taken at its output, or the next sequence number to be given
-if it has none outstanding. The block stops taking pairs while a pair would
-take an engine more than ``SKEW`` sequence numbers ahead of the slowest
-engine. No record is written for an engine whose sequence number is more
-than ``SKEW`` + 1 ahead of the position of the slowest engine at that time,
-or more than 7 ahead where that is larger.
+if it has none outstanding. The skew limit stops binning, not the input.
+A primitive takes its number as it enters the last binning stage (B3 in
+*Hondo-PD specification*). The limit holds primitives back from B3 once
+the next number would be more than ``SKEW`` ahead of the slowest engine's
+position, counting each primitive in the input register and the first two
+binning stages (IN to B2) as if it took a number. The input goes on taking
+pairs until IN to B2 are full. The limit acts with a delay (*Hondo-PD
+specification*, Engine positions and skew), so, while the slowest engine
+stays at position P:
+
+- the block takes no primitive that would be numbered more than
+  ``SKEW`` + 7 past P, or 15 past P where that is larger;
+- no record is written for an engine whose sequence number is more than
+  ``SKEW`` + 1 ahead of the position of the slowest engine at that time,
+  or more than 7 ahead where that is larger;
+- while no setup write waits and no engine's storage is full (below), the
+  block goes on taking the pairs offered until every number up to
+  P + ``SKEW`` - 8 has been given and its records written.
 
 Nor does the block stop early. While one engine holds a record that it does
-not take, every other engine is ready, no setup write waits and every
-primitive taken touches exactly one engine, the block keeps taking pairs
-until it has taken a primitive ``SKEW`` sequence numbers ahead of that
-engine's position.
+not take, every other engine is ready, no setup write waits, every
+primitive taken touches exactly one engine and the held engine's storage of
+128 + ``WB_DEPTH`` + 3 records has room for every primitive taken for it,
+the block keeps taking pairs until it has taken a primitive ``SKEW``
+sequence numbers ahead of that engine's position. A primitive for an engine
+whose storage is full waits in B3 and stops every pair behind it until that
+engine takes records again.
 
 The block also stops taking pairs before any engine's storage would
 overflow. No sequence of inputs and ready patterns loses, duplicates or
@@ -290,8 +310,12 @@ The register port is a four-phase handshake in ``clk_reg``:
    ``reg_rdata`` holds the value read while ``reg_ack`` is high. After a
    write, ``reg_rdata`` is 0.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again in the
-   cycle after it sees ``reg_ack`` low.
+4. The block lowers ``reg_ack`` at the second rising ``clk_reg`` edge after
+   ``reg_req`` falls. The host may raise ``reg_req`` again in the cycle
+   after it sees ``reg_ack`` low.
+
+Reads, and writes that are not setup writes, are acknowledged within 10
+``clk_reg`` cycles of ``reg_req`` at the rated clocks, outside resets.
 
 ``reg_rdata`` changes only in the ``clk_reg`` cycle in which ``reg_ack``
 rises or in which a register-port reset takes effect. It holds its value at
@@ -353,7 +377,8 @@ them are ignored and acknowledged.
      - ``STALL_COUNT``
      - RO
      - 0
-     - cycles with ``prim_in_valid`` high and ``prim_in_ready`` low
+     - cycles with ``prim_in_valid`` high and ``prim_in_ready`` low,
+       counted from the last cycle of a core reset on
    * - 0x10 to 0x15
      - ``RECORD_COUNT0`` to ``RECORD_COUNT5``
      - RO
@@ -374,12 +399,18 @@ primitive. Only then is it acknowledged, and ``prim_in_ready`` is released.
 So every primitive is binned under one setup: pairs taken before ``reg_req``
 rose use the old setup, pairs taken after ``reg_ack`` rose use the new one,
 and in between the change falls at one pair boundary. With every engine
-ready, ``reg_ack`` rises within 10 ``clk_reg`` cycles of ``reg_req``. If the
-binning stages hold a primitive for an engine that is stopped with its
-storage full, the write waits until that engine takes records again.
+ready, and no engine more than ``SKEW`` + 8 numbers behind the next number
+when ``reg_req`` rises, ``reg_ack`` rises within 10 ``clk_reg`` cycles of
+``reg_req``. Otherwise the write also waits while a lagging engine drains
+to the limit, one record per cycle. If the binning stages hold a primitive
+for an engine that is stopped with its storage full, the write waits until
+that engine takes records again. The write also waits while the block is
+stopped on the skew limit, until the slowest engine takes records again. A
+write that raises ``SKEW`` cannot release that stop.
 
-A ``MAP`` write whose six fields are not a permutation of 0 to 5 is not
-applied. It sets ``MAP_ERROR`` and is acknowledged. A change of ``SKEW``
+A ``MAP`` write whose six fields are not a permutation of 0 to 5 waits and
+holds ``prim_in_ready`` like any setup write. It is then not applied: it
+sets ``MAP_ERROR`` and is acknowledged. A change of ``SKEW``
 acts on the flags from the cycle after it is applied. Writes to ``STATUS``,
 to read-only registers and to unlisted addresses, and reads of any register,
 are applied without waiting for the binning stages and leave
@@ -400,7 +431,9 @@ Resets
 Both resets are asynchronous at the pins and synchronized in their own
 clock domains, assertion included, so a reset takes effect from the third
 rising edge of its clock after the pin falls, and ends on the third rising
-edge after the pin rises.
+edge after the pin rises, the first at which the logic runs normally. Both
+resets must be applied at power-up, each with its clock running. After
+that, ``clk_reg`` may stop while ``reg_req`` and ``reg_ack`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +443,8 @@ edge after the pin rises.
      - during reset
    * - ``rst_core_n``
      - input register, binning stages, write buffers, FIFO pointers, output
-       stages, throttle, setup registers, counters, sequence number, core
-       side of the register bridge
+       stages, throttle, setup registers, ``STATUS``, counters, sequence
+       number, core side of the register bridge
      - ``prim_in_ready`` and every ``engN_valid`` are low. Records in flight
        are lost.
    * - ``rst_reg_n``
@@ -419,9 +452,12 @@ edge after the pin rises.
      - ``reg_ack`` is low. An access that ``clk_core`` has not applied is
        dropped.
 
-A core reset alone leaves the ``clk_reg`` side as it is. An access whose
-request is still high when the core reset ends is then applied afresh. An
-access that was completed before the core reset may still be acknowledged,
+A core reset alone leaves the ``clk_reg`` side as it is. An access that has
+not been acknowledged and whose request is high when the core reset ends
+is applied afresh. One that was acknowledged is not applied again, and one
+whose request fell less than one ``clk_reg`` cycle plus three ``clk_core``
+cycles before the end may be applied or not. An access that was completed
+before the core reset may still be acknowledged,
 with its data, in the first ``clk_reg`` cycles of that reset, because the
 read value that is held for ``reg_rdata`` is not cleared by the core reset.
 

@@ -271,6 +271,22 @@ B2 carry the lead that far. Culled primitives count as pending until B2,
 so the block may stop a few numbers early, never late. Positions only move
 forward, which can only shorten the lag.
 
+The flags stop entry to B3 and not the input, since ``prim_in_ready`` stays
+high while IN is empty. Let P be the slowest position and S the numbers
+given plus the primitives in IN to B2. When a flag first acts on the lag,
+S was at most P + ``SKEW`` a cycle earlier and has grown by one pair at
+most, so S <= P + ``SKEW`` + 2. From then on numbers go only to primitives
+already counted in S: the pairs in B2 and B1 enter B3 before the flag
+reaches the accept, and the pair in IN follows only behind an empty one.
+IN to B2 then fill with at most six more primitives, so the last
+primitive taken is numbered at most P + ``SKEW`` + 7. A flag sees an
+engine's first record four edges after it takes its number; four more
+pairs can take numbers in that time and six primitives wait behind them,
+which gives P + 15 at small thresholds. While the block is stopped on the
+limit, S > P + ``SKEW`` with at most six primitives in IN to B2 and two
+numbered ones in B3, so every number up to P + ``SKEW`` - 8 has been
+written. *Hondo-PD interface*, Skew throttle, states these bounds.
+
 The threshold field is 14 bits wide. Culled primitives take no number,
 which is what bounds the lag. Otherwise a stopped engine followed by 65,536
 off-screen primitives (which no flag stops, since their masks are empty)
@@ -375,6 +391,10 @@ access is:
 
 A setup write does not touch the flags. Were it to set them until B1 to B3
 are empty, the flags would hold B1 to B3 and the write would wait forever.
+While the block is stopped on the skew limit, IN to B3 cannot empty until
+the slowest engine takes records again, so a setup write waits for that
+engine too. A write that raises ``SKEW`` cannot release the stop, since it
+is applied only after they have drained.
 
 The held read value is not cleared by the core reset. An access completed
 just before a core reset can still be acknowledged in the first
@@ -396,8 +416,9 @@ Acknowledge time
 ~~~~~~~~~~~~~~~~
 
 *Hondo-PD interface* allows a setup write 10 ``clk_reg`` cycles from the
-rise of ``reg_req`` to the rise of ``reg_ack`` with every engine ready. The
-sum in the worst phase is:
+rise of ``reg_req`` to the rise of ``reg_ack`` with every engine ready and
+no engine more than ``SKEW`` + 8 numbers behind the next number. The sum in
+the worst phase is:
 
 - one ``clk_reg`` cycle into the port register and at most three
   ``clk_core`` cycles through the request synchronizer,
@@ -412,7 +433,13 @@ This comes to about 4 ``clk_reg`` cycles plus 15 ``clk_core`` cycles, some
 6 ``clk_reg`` cycles in all. Right after a stopped engine is released, the
 flags clear within about ten cycles, since the lag is at most eight numbers
 over ``SKEW`` and the room flag needs only four records to drain. That
-stays inside the bound of 10 ``clk_reg`` cycles.
+stays inside the bound of 10 ``clk_reg`` cycles. While ``SKEW`` has not
+been lowered, the lag stays within ``SKEW`` + 2, or 10 where that is larger
+(Engine positions and skew: numbers go only to primitives counted in S,
+and to at most P + 10 at small thresholds), so the condition holds at every
+threshold of 2 or more. After ``SKEW`` has been lowered an engine can lag
+by up to 16,384 numbers, and a write then waits while that engine drains
+to the new limit, one record per cycle.
 
 Reset
 ~~~~~
@@ -421,7 +448,7 @@ Each reset is synchronized in its own domain by two plain flops, assertion
 included, so that every flop of the design can be a scan flop with a
 synchronous reset. ``rst_core_n`` clears the binning pipeline, the write
 buffers, the FIFO pointers, the skid buffers, the throttle, the setup
-registers, the counters, the sequence number and the core side of the
+registers, ``STATUS``, the counters, the sequence number and the core side of the
 bridge. ``rst_reg_n`` clears the ``clk_reg`` side of the bridge. The
 observable behaviour of each reset alone and of both is given in
 *Hondo-PD interface*, Resets.
