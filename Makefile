@@ -386,20 +386,30 @@ picture: final
 	  HONDO_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $${PYTHON_EXE:-python3} scripts/layout_picture.py
 
 # SIGN-OFF
-# The command's own checks, then the project's scripts for what it does not measure. Both run even
-# when the first fails, and either failure fails the target.
-signoff: final
+# The command's own checks, then the project's scripts for what it does not measure: the final
+# checks and the scan shift on the layout, and on the RTL the four-state simulation after reset
+# (xcheck), the throughput at each write-buffer depth from 2 to 6 (sim-depths) and every proof
+# (formal, with the register bridge). Each step runs even when one before it fails, prints a
+# verdict line, and any failure fails the target.
+SIGNOFF_RTL_STEPS := xcheck sim-depths formal
+
+define signoff_steps
 	status=0; \
-	signoff run signoff/hondo_pd.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-final scan-shift || status=1; \
+	signoff run $(1) $(SIGNOFF_ARGS) && echo "signoff: signoff run $(1) pass" \
+	  || { echo "signoff: signoff run $(1) FAIL"; status=1; }; \
+	for step in $(2) $(SIGNOFF_RTL_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step pass"; \
+	  else echo "signoff: $$step FAIL"; status=1; fi; \
+	done; \
 	exit $$status
+endef
+
+signoff: final
+	$(call signoff_steps,signoff/hondo_pd.toml,check-final scan-shift)
 
 # The 900 MHz revision, judged by its own configuration and the final checks on its layout.
 signoff-900: eco900
-	status=0; \
-	signoff run signoff/hondo_pd_900.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-final-900 scan-shift-900 || status=1; \
-	exit $$status
+	$(call signoff_steps,signoff/hondo_pd_900.toml,check-final-900 scan-shift-900)
 
 # RELEASE
 # Every step that a release is judged on, from one build folder, each timed and each run even when

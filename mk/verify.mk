@@ -3,7 +3,7 @@ VERIFY_RTL := $(addprefix $(CURDIR)/,$(shell jq -r '.files[]' design.json))
 VERIFY_SRAM := $(CURDIR)/macros/fakeregfile_128x64.v
 VERIFY_ICG := $(VERIFY_DIR)/icg_model.v
 
-.PHONY: formal formal-bad sim-depths sim-depths-bad xcheck xcheck-bad verify verify-bad
+.PHONY: formal formal-bridge formal-bad sim-depths sim-depths-bad xcheck xcheck-bad verify verify-bad
 
 verify: formal sim-depths xcheck
 verify-bad: formal-bad sim-depths-bad xcheck-bad
@@ -23,15 +23,34 @@ $(VERIFY_ICG): $(VERIFY_KIT_SEQ)
 	grep -q '^primitive altos_latch' $@.tmp
 	mv $@.tmp $@
 
-# STALL LOOP PROOFS
+# PROOFS
+# Every proof and cover task of formal/stall.sby (the stall loop at WB_DEPTH 2 and 6) and both
+# tasks of formal/hondo_reg_bridge.sby (the register bridge, proved with abc pdr and covered with
+# z3). A task that fails, times out or ends without DONE (PASS) fails the target. The file's
+# trace_wb2 is left out: it is a bounded search of 24 cycles, no proof, which formal-bad runs on
+# patched copies, where it must find the failure; on the design itself it does not end within
+# the file's 2,400 s timeout.
 FORMAL_TASKS := safe_wb2 safe_wb6 drain_wb2 drain_wb6 bound_wb2 bound_wb6 cover_wb2 cover_wb6
 
-formal: $(addprefix formal-,$(FORMAL_TASKS))
+formal: $(addprefix formal-,$(FORMAL_TASKS)) formal-bridge
+
+formal-bridge:
+	mkdir -p $(VERIFY_DIR)/formal
+	for task in prove cover; do \
+	  (cd formal && sby -f -d $(VERIFY_DIR)/formal/bridge_$$task hondo_reg_bridge.sby $$task \
+	    > $(VERIFY_DIR)/formal/bridge_$$task.log 2>&1) \
+	    || { grep -E 'summary|DONE' $(VERIFY_DIR)/formal/bridge_$$task.log >&2; \
+	         echo "formal bridge $$task: not proved" >&2; exit 1; }; \
+	  grep -q 'DONE (PASS' $(VERIFY_DIR)/formal/bridge_$$task.log \
+	    || { echo "formal bridge $$task: no DONE (PASS)" >&2; exit 1; }; \
+	  grep -E 'Elapsed clock|DONE' $(VERIFY_DIR)/formal/bridge_$$task.log; \
+	done
 
 formal-%:
 	mkdir -p $(VERIFY_DIR)/formal
 	cd formal && sby -f -d $(VERIFY_DIR)/formal/$* stall.sby $* > $(VERIFY_DIR)/formal/$*.log 2>&1 \
 	  || { grep -E 'summary|DONE' $(VERIFY_DIR)/formal/$*.log >&2; echo "formal $*: not proved" >&2; exit 1; }
+	grep -q 'DONE (PASS' $(VERIFY_DIR)/formal/$*.log || { echo "formal $*: no DONE (PASS)" >&2; exit 1; }
 	grep -E 'Elapsed clock|DONE' $(VERIFY_DIR)/formal/$*.log
 
 # Each case is a patch from tests/cases and the task that must fail on the patched copy.
@@ -51,7 +70,7 @@ formal-bad:
 	done
 
 # THROUGHPUT AT EACH DEPTH
-SIM_DEPTHS := 2 6
+SIM_DEPTHS := 2 3 4 5 6
 VERILATOR_FLAGS := --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
 $(VERIFY_DIR)/throughput_wb%/Vthroughput_tb: tests/throughput_tb.sv $(VERIFY_RTL) $(VERIFY_SRAM) $(VERIFY_ICG)

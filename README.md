@@ -148,8 +148,6 @@ Open:
   period, where the requirements give 3% of the period (33.3 ps at
   1.111 ns). The 900 MHz revision is timed with 34.5 ps, so it meets both;
   the difference stands as a note in signoff/pending.
-- The limits file plans 100,000 cells where the requirements give about
-  50,000; sign-off's size group passes with that figure as a note.
 - `make check-final-bad`: every case fails as it must except the listed
   miss `cell_bloat` (3,000 buffers reach 64.4% utilization, under 70%), so
   the target ends in an error by design.
@@ -207,12 +205,12 @@ Other targets:
 | `make pin-order-bad`, `pin-order-cases` | the pin-order check on the written file of build/views with two bits swapped, and on a 14-pin case in tests/cases/pin_order, each bad input of which must fail |
 | `make unit-picture`, `unit-picture-900` | a placement map of the final layout with each unit in its own colour, the SRAMs and the pin groups (`scripts/unit_map.tcl`, `scripts/unit_picture.py`) |
 | `make -j2 drc-coverage` | sign-off's DRC on the final GDS at seeds 1 to 20, each with its own folder, and the share of the die and of the rows that their windows and sign-off's own cover (`scripts/drc_coverage.py`); `make drc-coverage-bad` gives it a failed report, on which it must stop |
-| `make signoff` | the whole `signoff run`, then `check-final` and `scan-shift`; either failure fails it |
+| `make signoff`, `signoff-900` | the whole `signoff run` of that revision, then the project's own sign-off scripts: `check-final` and `scan-shift` (`-900` for the 900 MHz layout), `xcheck`, `sim-depths` and `formal`; every step runs and prints a verdict line, and any failure fails the target |
 | `make release` | every step that a release is judged on, from one build folder: `signoff`, `signoff-900`, both sign-offs again with the release bars (`release-bars`), `views`, `views-900`, `views-top`, `views-top-900`, the views' bad inputs and `unit-picture`, each timed in the log and each run even when one before it fails |
 | `make check-final`, `scan-shift` | own checks on the final layout (SLVT share, port-register window, utilization; scan shift through every chain) |
 | `make report-placed` | worst paths after global placement |
-| `make formal` | stall-loop proofs at `WB_DEPTH` 2 and 6 |
-| `make sim-depths` | throughput simulation at `WB_DEPTH` 2 and 6 |
+| `make formal` | every proof and cover task: the stall loop at `WB_DEPTH` 2 and 6 (formal/stall.sby) and the register bridge (`make formal-bridge`, formal/hondo_reg_bridge.sby, abc pdr and z3) |
+| `make sim-depths` | throughput simulation at each `WB_DEPTH` from 2 to 6 |
 | `make xcheck` | four-state Icarus simulation of the control outputs after reset |
 | `make verify-bad` | the same checks on broken copies, each of which must fail |
 
