@@ -390,7 +390,7 @@ picture: final
 # checks and the scan shift on the layout, and on the RTL the four-state simulation after reset
 # (xcheck), the throughput at each write-buffer depth from 2 to 6 (sim-depths) and every proof
 # (formal, with the register bridge). Each step runs even when one before it fails, prints a
-# verdict line, and any failure fails the target.
+# verdict line, and any failure fails the target. The proofs run four at a time.
 SIGNOFF_RTL_STEPS := xcheck sim-depths formal
 
 define signoff_steps
@@ -398,7 +398,8 @@ define signoff_steps
 	signoff run $(1) $(SIGNOFF_ARGS) && echo "signoff: signoff run $(1) pass" \
 	  || { echo "signoff: signoff run $(1) FAIL"; status=1; }; \
 	for step in $(2) $(SIGNOFF_RTL_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step pass"; \
+	  jobs=; if [ $$step = formal ]; then jobs='-j4 --output-sync=target'; fi; \
+	  if $(MAKE) --no-print-directory $$jobs $$step; then echo "signoff: $$step pass"; \
 	  else echo "signoff: $$step FAIL"; status=1; fi; \
 	done; \
 	exit $$status

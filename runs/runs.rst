@@ -142,3 +142,15 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (base flow's global route)
      - 0 router markers after round 1's full route
      - 58.2% (as run 4)
+   * - 12
+     - r12_signoff_recipe.rst
+     - No change to the layouts: ``make signoff`` and ``signoff-900`` gain ``xcheck``,
+       ``sim-depths`` (every ``WB_DEPTH`` from 2 to 6) and ``formal`` (with the register-bridge
+       proof), which all passed on the frozen RTL; the limits plan 50,000 cells (size group
+       passes at 48,369); the rebuild from an empty folder started again
+     - not reached in the rebuild
+     - not reached
+     - not reached
+     - 0 (base flow's global route)
+     - not reached
+     - 58.2% (as run 4)

@@ -25,12 +25,20 @@ has the legend.
 
 ## Status
 
-Both revisions are **signed off**, and were signed off again at commit
-ec766e8 in run 10 (runs/r10_release.rst), with the limits' new goal on the
-die area. The layouts were built from committed files on one build folder
-that this machine kept between runs, the base flow and rounds 1 and 2 in
-run 9 and the rest in run 10, with the same stage hashes as at the commit
-of this README.
+Both revisions pass every sign-off check, though not yet within one run of
+`make signoff`. The command gave SIGNOFF PASS at both clocks at commit
+ec766e8 in run 10 (runs/r10_release.rst), with the layout scripts
+(`check-final`, `scan-shift`) passing in the same runs. The RTL scripts
+that `make signoff` now also runs (`xcheck`, `sim-depths` at every
+`WB_DEPTH` from 2 to 6, and `formal` with the register-bridge proof) passed
+in run 12 at commit 837a419 on the same frozen RTL
+(runs/r12_signoff_recipe.rst). One `make signoff` and `make signoff-900`
+with every step, on layouts rebuilt from an empty build folder, has not
+run yet: its rebuild started in run 12 and had not reached the final
+layouts at this commit. Run 10's layouts were built from committed files
+on one build folder that this machine kept between runs, the base flow and
+rounds 1 and 2 in run 9 and the rest in run 10, with the same stage hashes
+as at the commit of this README.
 
 - **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): **SIGNOFF PASS
   hondo_pd**, 29 groups pass, with `make check-final` and `make scan-shift`
@@ -71,11 +79,13 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 | scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 10 |
 | IR drop | 3% | 1.32% (9.23 mV) | 1.36% (9.50 mV) | sign-off, run 10 |
 | power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 10 |
-| throughput | 2000 primitives per kilocycle | 2000 (`+test=workload`); 2000 at `WB_DEPTH` 2 and 6 (`make sim-depths`) | | bench, run 10 |
+| throughput | 2000 primitives per kilocycle at any `WB_DEPTH` from 2 to 6 | 2000 (`+test=workload`); 2000 at each `WB_DEPTH` from 2 to 6 (`make sim-depths`) | | bench, run 10; `sim-depths`, run 12 |
+| control outputs after reset | none unknown (four-state simulation) | none unknown (`make xcheck`) | | `xcheck`, run 12 |
+| stall loop and register bridge | proved | the stall loop's proof, induction, drain and cover tasks at `WB_DEPTH` 2 and 6, the bridge's pdr proof and cover: all pass (`make formal`) | | `formal`, run 12 |
 | latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench, run 10 |
 | coverage | 90% of lines and branches | 100% and 100% | | sign-off, run 10 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 10; review draws, runs 7 and 9 |
-| cells | about 50,000 | 48,369 after synthesis; 44,002 logic cells by sign-off's count | | sign-off, run 10 |
+| cells | about 50,000 (limits plan 50,000) | 48,369 after synthesis, under sign-off's 75,000; 44,002 logic cells by sign-off's count | | sign-off's size group, run 12 (on run 12's synthesis); run 10 |
 | SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 10 |
 | views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | not yet run on the final layouts with the measured tables; base layout: pass, worst 0.14 ps, inputs under BUFx2 4.9 ps (run 11) | not yet run | `views-top`, `views-top-900`; run 10's views (old tables, 2 ps beside the wire) passed |
 
@@ -87,19 +97,14 @@ eight threads, to the same figures.
 ## Release 1.0
 
 Release 1.0 is **not yet made**. Its rebuild from a fresh clone with an
-empty build folder (`make release`: both sign-offs, the release bars, the
-views of both revisions and their comparisons) started again in run 11 at
-05:12 UTC on 2026-12-26 from commit f9c2f85, since the build folder of run
-10's attempt had not come back. The base flow reached its GDS at 07:19 and
-round 1 at 09:48, both with the figures of runs 3 to 10, and round 2 was in
-its full route when run 11 ended, so the rebuild goes on from round 2 in
-the next session if its build folder comes back, and starts again if not.
-The commits of run 11 change the views, their checks and the documents, and
-no stage's inputs: the stage hashes are the same (`eco6` 4ef256f18def2564,
-`eco900` e8c120ae74eb53ed), and the clone was moved forward to this
-commit. The sign-offs from that build folder, the views and their
-comparisons on the final layouts, and CI on the release commit are what
-remain.
+empty build folder has not yet run to its end: runs 10 and 11 each lost
+their build folder before the final layouts, and run 12 started again at
+16:12 UTC on 2026-12-26 (runs/r12_signoff_recipe.rst). That rebuild also
+serves the first `make signoff` and `make signoff-900` with every step.
+The stage hashes at this commit are those of run 10's layouts (`eco6`
+4ef256f18def2564, `eco900` e8c120ae74eb53ed). The sign-offs from a clean
+build folder, the views of the final layouts with the measured tables and
+their comparisons, and CI on the release commit are what remain.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
 `make views-900` (900 MHz, build/views_900), written from its final layout.
@@ -118,16 +123,20 @@ doc/integration.rst describes it for the top-level owner.
 | `clock_edge_SS.txt`, `clock_edge_FF.txt` | how much later the registers see each clock for a given edge at its pin than with the views' ideal edge |
 
 Closed: both sign-offs with every group, the final checks and both scan
-shifts (run 10, on a kept build folder); the pin order of both abstracts
+shifts (run 10, on a kept build folder); the four-state simulation, the
+throughput at every `WB_DEPTH` from 2 to 6 and every proof on the frozen
+RTL (run 12); the pin order of both abstracts
 and written pin files against flow/hondo_pd.pins (run 10); views with
 measured output tables and input checks, compared with flat timing at SS
 and FF on the base layout (run 11).
 
 Open:
 
-- The release rebuild above has not ended, so no sign-off has run from a
-  clean build folder at this commit, and the views of the final layouts
-  with the measured tables have not been written or compared.
+- `make signoff` and `make signoff-900` with every step (the command,
+  the layout scripts and the RTL scripts in one run) have not run; each
+  part has passed in runs 10 and 12. No sign-off has run from a clean
+  build folder at this commit, and the views of the final layouts with the
+  measured tables have not been written or compared.
 - DRC ran on windows that cover 98.8% of the rows' area of each layout
   (21 draws each, runs 7 and 10), not on the whole die.
 - The views' output tables and input checks are now measured on the
