@@ -87,9 +87,9 @@ the named test or run has passed.
        primitives arrive. No flag stops a culled pair, so the lag wraps to
        0 and engine 1 runs 65,536 ahead.
      - serious
-     - Culled primitives take no sequence number, so the lag stays within
-       ``SKEW`` + 1 (7 at small thresholds). The threshold field is 14
-       bits.
+     - Culled primitives take no sequence number, so every record stays
+       within ``SKEW`` + 1 of the slowest engine (7 at small thresholds).
+       The threshold field is 14 bits.
      - ``+test=skew``: engine 0 stopped while 70,000 off-screen primitives
        pass, then traffic, at ``SKEW`` = 64 and at 16,383. A 64-bit
        reference position checks the skew bound at every record.

@@ -291,9 +291,10 @@ The threshold field is 14 bits wide. Culled primitives take no number,
 which is what bounds the lag. Otherwise a stopped engine followed by 65,536
 off-screen primitives (which no flag stops, since their masks are empty)
 would wrap the 16-bit positions. With numbers only on primitives that touch
-an engine, the largest lag is 16,383 + 1 = 16,384, under half the 16-bit
-range, so lags taken modulo 2\ :sup:`16` are exact with a wide margin
-whether they are compared signed or unsigned.
+an engine, the next number stays within 16,383 + 2 = 16,385 of the slowest
+position (above), under half the 16-bit range, so lags taken modulo
+2\ :sup:`16` are exact with a wide margin whether they are compared signed
+or unsigned.
 
 The reset threshold of 64 lies above the steady skew of the throughput
 pattern. There a record is outstanding from B3 to its output for four
