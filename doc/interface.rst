@@ -401,17 +401,17 @@ rose use the old setup, pairs taken after ``reg_ack`` rose use the new one,
 and in between the change falls at one pair boundary. With every engine
 ready, and no engine more than ``SKEW`` + 8 numbers behind the next number
 when ``reg_req`` rises, ``reg_ack`` rises within 10 ``clk_reg`` cycles of
-``reg_req``. Otherwise the write also waits while a lagging engine drains
-to the limit, one record per cycle. If the binning stages hold a primitive
-for an engine that is stopped with its storage full, the write waits until
-that engine takes records again. The write also waits while the block is
-stopped on the skew limit, until the slowest engine takes records again. A
-write that raises ``SKEW`` cannot release that stop.
+``reg_req``. If an engine is further behind, the write also waits while it
+drains to the limit, one record per cycle. If the binning stages hold a
+primitive for an engine that is stopped with its storage full, the write
+waits until that engine takes records again. The write also waits while
+the block is stopped on the skew limit, until the slowest engine takes
+records again. A write that raises ``SKEW`` cannot release that stop.
 
 A ``MAP`` write whose six fields are not a permutation of 0 to 5 waits and
 holds ``prim_in_ready`` like any setup write. It is then not applied: it
-sets ``MAP_ERROR`` and is acknowledged. A change of ``SKEW``
-acts on the flags from the cycle after it is applied. Writes to ``STATUS``,
+sets ``MAP_ERROR`` and is acknowledged. A change of ``SKEW`` acts on the
+flags from the cycle after it is applied. Writes to ``STATUS``,
 to read-only registers and to unlisted addresses, and reads of any register,
 are applied without waiting for the binning stages and leave
 ``prim_in_ready`` alone.
