@@ -75,11 +75,11 @@ Rebuild
 -------
 
 A fresh clone of d149cba with an empty build folder (/var/cache/hondo_pd/release) started
-``make eco900`` at 16:12 UTC on the Makefile's eight threads: the base flow, ECO rounds 1 to 6 and
+``make eco900`` at 16:10 UTC on the Makefile's eight threads: the base flow, ECO rounds 1 to 6 and
 the 900 MHz round, after which ``make signoff`` and ``make signoff-900`` with every step are to run
-on the same folder. The clone was moved forward to 837a419 at 17:00; the stage hashes are the same
-(``eco6`` 4ef256f18def2564, ``eco900`` e8c120ae74eb53ed), since the commits of this run change the
-documents, the limits and the sign-off recipe only. The base flow's global route gave the figures
+on the same folder. The clone was moved forward with the commits of this run; the stage hashes
+are the same (``eco6`` 4ef256f18def2564, ``eco900`` e8c120ae74eb53ed), since the commits of this
+run change the documents, the limits and the sign-off recipe only. The base flow's global route gave the figures
 of runs 3 to 11 (``tns max -12.79``, ``worst slack max -12.79``, ``worst slack min -10.74``) and
 its detailed route the same 25,672 violations after the first iteration.
 
@@ -92,3 +92,22 @@ Not run
   rebuild above.
 - No layout changed, so there is no new picture; the final layouts are those of run 10
   (runs/r10_units.png).
+
+Where the rebuild stood at the end of the run
+---------------------------------------------
+
+Each stage gave the figures of the earlier rebuilds:
+
+- Base flow: synthesis to global route in 15 min, the detailed route from 16:24 to 18:11 with the
+  violation counts of runs 3 to 11 (25,672, 4,415, 3,278, 145, 2, 1, 0), GDS at 18:15.
+- Round 1: report ``ECO cells: 156 added, 4 resized, 0 removed``, ``worst slack max 19.23``,
+  ``worst slack min 2.93``, route counts 24,224, 4,118, 3,219, 156, 0, GDS at 20:11 (1 h 56 min).
+- Round 2: 103 cells added by the split of the slow nets, as in run 5; its full route had given
+  24,339 and 4,124 violations after its first two iterations (run 5's counts) when this run
+  ended at about 21:50, with the rest of the route still to go.
+
+So the rebuild stops in round 2's route, as in run 11. Its build folder
+(/var/cache/hondo_pd/release/build, in the clone moved forward to the landing commit) holds every
+stage up to round 1. If it comes back, ``make eco900`` there goes on from round 2 (about 1 h 45
+min, then rounds 3 to 6 in about 2 h and the 900 MHz round), followed by ``make signoff`` and
+``make signoff-900``; if not, the rebuild starts again.

@@ -147,10 +147,11 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - No change to the layouts: ``make signoff`` and ``signoff-900`` gain ``xcheck``,
        ``sim-depths`` (every ``WB_DEPTH`` from 2 to 6) and ``formal`` (with the register-bridge
        proof), which all passed on the frozen RTL; the limits plan 50,000 cells (size group
-       passes at 48,369); the rebuild from an empty folder started again
-     - not reached in the rebuild
-     - not reached
-     - not reached
+       passes at 48,369); the rebuild from an empty folder started again and reached round 1's
+       GDS (as runs 4 and 9 to 11), then stopped in round 2's route
+     - +19.2 ps (round 1's report)
+     - 0
+     - +2.9 ps (round 1's report)
      - 0 (base flow's global route)
-     - not reached
+     - 0 router markers after round 1's full route
      - 58.2% (as run 4)

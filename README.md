@@ -99,8 +99,10 @@ eight threads, to the same figures.
 Release 1.0 is **not yet made**. Its rebuild from a fresh clone with an
 empty build folder has not yet run to its end: runs 10 and 11 each lost
 their build folder before the final layouts, and run 12 started again at
-16:12 UTC on 2026-12-26 (runs/r12_signoff_recipe.rst). That rebuild also
-serves the first `make signoff` and `make signoff-900` with every step.
+16:10 UTC on 2026-12-26 (runs/r12_signoff_recipe.rst). It reached round
+1's GDS with the figures of the earlier runs and was in round 2's route
+when run 12 ended. The same rebuild is to serve the first `make signoff`
+and `make signoff-900` with every step.
 The stage hashes at this commit are those of run 10's layouts (`eco6`
 4ef256f18def2564, `eco900` e8c120ae74eb53ed). The sign-offs from a clean
 build folder, the views of the final layouts with the measured tables and
