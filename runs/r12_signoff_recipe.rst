@@ -103,8 +103,8 @@ Each stage gave the figures of the earlier rebuilds:
 - Round 1: report ``ECO cells: 156 added, 4 resized, 0 removed``, ``worst slack max 19.23``,
   ``worst slack min 2.93``, route counts 24,224, 4,118, 3,219, 156, 0, GDS at 20:11 (1 h 56 min).
 - Round 2: 103 cells added by the split of the slow nets, as in run 5; its full route had given
-  24,339 and 4,124 violations after its first two iterations (run 5's counts) when this run
-  ended at about 21:50, with the rest of the route still to go.
+  24,339, 4,124 and 2,930 violations after its first three iterations (run 5's counts) and was
+  in its fourth when this run ended at about 21:50, with about 20 min of the route still to go.
 
 So the rebuild stops in round 2's route, as in run 11. Its build folder
 (/var/cache/hondo_pd/release/build, in the clone moved forward to the landing commit) holds every
