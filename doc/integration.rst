@@ -409,25 +409,36 @@ as one lump, where flat timing sees the resistance of the wire inside the
 block shield part of it, so the top reads the pin's edge slower than it
 is. The views cannot carry the wire's resistance at an input.
 
-On the base flow's layout in run 11 the comparison gave these
-differences, model minus flat slack in ps, over all 2,427 timed ports:
+On the final layouts in run 13 the comparison gave these differences,
+model minus flat slack in ps, over all 2,427 timed ports of the 870 MHz
+views. The 900 MHz views gave the same to 0.01 ps:
 
 =======  ======  ==================  ==================  ==============
 driver   corner  setup (min, max)    hold (min, max)     wire growth
 =======  ======  ==================  ==================  ==============
-none     SS      -0.14 to +0.10      -0.08 to +0.10      up to 18.8 ps
-none     FF      -0.14 to +0.12      -0.09 to +0.13      up to 18.3 ps
-BUFx2    SS      -4.63 to +0.10      -0.08 to +4.94      up to 18.8 ps
-BUFx2    FF      -4.49 to +0.12      -0.09 to +3.92      up to 18.3 ps
+none     SS      -0.08 to +0.07      -0.08 to +0.08      up to 17.2 ps
+none     FF      -0.11 to +0.12      -0.09 to +0.13      up to 16.7 ps
+BUFx2    SS      -5.50 to +0.07      -0.08 to +7.16      up to 17.2 ps
+BUFx2    FF      -6.06 to +0.12      -0.09 to +6.87      up to 16.7 ps
 =======  ======  ==================  ==================  ==============
 
-Under the driver the largest input differences are at ``eng*_ready``
-(hold up to 4.9 ps optimistic through the views, setup as much
-pessimistic), then ``prim_in_data[0]`` (2.9 ps) and ``l2_in_data`` (up
-to 2.1 ps). A top should leave that much hold margin at the inputs. The
-wire growth is how much later the top's load makes an output at the pin than
-at its driving cell. ``write_timing_model``'s own view leaves both out:
-read in place of the late view, it makes the comparison fail at
+With an ideal edge at the inputs, every port lies within 1 ps. Under the
+driver, ``prim_in_data[0]`` differs most. Through the views its hold is
+7.2 ps optimistic at SS and 6.9 ps at FF, and its setup 6.1 ps pessimistic
+at FF. That is beyond the comparison's 6 ps bound, so ``make views-top``
+and ``make views-top-900`` fail on this one port. The failure is a listed
+miss of the views, and the bound stays at 6 ps. In the final layout's
+SPEF, the net from that pin to its one input buffer carries 16.3 fF, 9.6 fF
+of it coupled to one neighbouring net. A typical ``prim_in_data`` net
+carries under 1 fF. The next inputs are ``eng2_ready`` (hold 5.1 ps
+optimistic at SS) and the other ``eng*_ready`` inputs (up to 2.2 ps). A
+top should leave 7.2 ps of hold margin at ``prim_in_data[0]`` and 5.1 ps
+at the other inputs. On the base layout in run 11 the worst inputs had been
+the ``eng*_ready`` inputs at 4.9 ps, with ``prim_in_data[0]`` at 2.9 ps.
+
+The wire growth is how much later the top's load makes an output at the
+pin than at its driving cell. ``write_timing_model``'s own view leaves out
+both that growth and the edge at each input: read in place of the late view, it makes the comparison fail at
 ``scan_out`` by 17.4 ps at FF, and under the driver at ``l2_in_data`` by
 13.2 ps at SS (``make views-top-bad``, base layout, run 11).
 
@@ -436,7 +447,7 @@ setup slack exceeded flat timing by up to 15.8 ps at ``scan_out``, 4.6 ps
 at ``l2_out_data`` and 3.3 ps at ``eng*_data``, which the comparison then
 allowed beside a 2 ps bound, and it used no driver. Those views must not
 be used. The comparison of both final layouts with the measured tables is
-in the release run's record.
+in run 13's record (runs/r13_signoff_every_step.rst).
 
 The views have these limits:
 

@@ -79,9 +79,10 @@ views-bad: final
 # timed twice: with an ideal edge at every input (WC, BC), where every port must lie within 1 ps
 # of flat timing, and with the SDC's BUFx2 driving every input (WC_BUFx2, BC_BUFx2), where the
 # inputs get a bound of their own, VIEWS_TOP_INPUT_BOUND: the top lumps the pin's capacitance on
-# the driver, where flat timing sees the wire shield part of it (up to 4.9 ps at eng*_ready on the
-# base layout, run 11). The targets read the views as 'make views' and 'make views-900' left them
-# and rebuild none of them.
+# the driver, where flat timing sees the wire shield part of it. On the final layouts one input,
+# prim_in_data[0] with 16.3 fF on its net, reads 7.2 ps, over this bound, so both targets fail
+# there (a listed miss, run 13); every other input is within 5.1 ps. The targets read the views as
+# 'make views' and 'make views-900' left them and rebuild none of them.
 VIEWS_TOP := $(BUILD)/views_top
 VIEWS_TOP_900 := $(BUILD)/views_top_900
 VIEWS_TOP_RUN := openroad -exit -no_init -threads 4 scripts/views_top.tcl

@@ -155,3 +155,16 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (base flow's global route)
      - 0 router markers after round 1's full route
      - 58.2% (as run 4)
+   * - 13
+     - r13_signoff_every_step.rst
+     - No change to the layouts: the rebuild from an empty folder (started in run 12) reached both
+       final layouts, and ``make signoff`` and ``make signoff-900`` passed with every step (the
+       command, the final checks, the scan shifts, ``xcheck``, ``sim-depths`` and ``formal``);
+       views of both final layouts within 1 ps of flat timing with ideal input edges, but
+       ``prim_in_data[0]`` 7.2 ps off under the ``BUFx2`` driver, over the 6 ps bound
+     - +15.8 ps; +6.1 ps at 900 MHz
+     - 0
+     - +5.6 ps
+     - 0 (round 2)
+     - 0 router markers; sign-off DRC clean in 50 windows at each clock
+     - 58.2%

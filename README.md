@@ -25,32 +25,33 @@ has the legend.
 
 ## Status
 
-Both revisions pass every sign-off check, though not yet within one run of
-`make signoff`. The command gave SIGNOFF PASS at both clocks at commit
-ec766e8 in run 10 (runs/r10_release.rst), with the layout scripts
-(`check-final`, `scan-shift`) passing in the same runs. The RTL scripts
-that `make signoff` now also runs (`xcheck`, `sim-depths` at every
-`WB_DEPTH` from 2 to 6, and `formal` with the register-bridge proof) passed
-in run 12 at commit 837a419 on the same frozen RTL
-(runs/r12_signoff_recipe.rst). One `make signoff` and `make signoff-900`
-with every step, on layouts rebuilt from an empty build folder, has not
-run yet: its rebuild started in run 12 and had not reached the final
-layouts at this commit. Run 10's layouts were built from committed files
-on one build folder that this machine kept between runs, the base flow and
-rounds 1 and 2 in run 9 and the rest in run 10, with the same stage hashes
-as at the commit of this README.
+Both revisions are signed off. In run 13 (runs/r13_signoff_every_step.rst),
+at commit 94064db, `make signoff` and `make signoff-900` each ran with every
+step, on layouts that a fresh clone rebuilt from committed files in an empty
+build folder. The command gave SIGNOFF PASS at both clocks. The layout
+scripts (`check-final`, `scan-shift` and their `-900` forms) passed in the
+same runs, and so did the RTL scripts: `xcheck`, `sim-depths` at every
+`WB_DEPTH` from 2 to 6, and `formal` with the register-bridge proof. The
+clone had no specification lock beside it, so the command's lock group was
+not applicable there. `signoff run --only lock` passed for both
+configurations in the checkout at the same commit. Every figure equals
+that of run 10. The figures below come from run 13 at 94064db. Later
+commits change documents only, and the stage hashes are unchanged (`eco6`
+4ef256f18def2564, `eco900` e8c120ae74eb53ed).
 
 - **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): **SIGNOFF PASS
-  hondo_pd**, 29 groups pass, with `make check-final` and `make scan-shift`
-  passing. Setup +15.8 ps at 1,149 ps, hold +5.6 ps.
+  hondo_pd**, 28 groups pass and the lock passes on its own, with every
+  step of `make signoff` passing. Setup +15.8 ps at 1,149 ps, hold
+  +5.6 ps.
 - **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, two
   threshold-voltage swaps on the 870 MHz layout in one ECO round):
-  **SIGNOFF PASS hondo_pd_900**, 30 groups pass ([frozen] among them),
-  with `make check-final-900` and `make scan-shift-900` passing. Setup
-  +6.1 ps at 1,111 ps with the limits' 34.5 ps of uncertainty, hold
-  +5.6 ps.
+  **SIGNOFF PASS hondo_pd_900**, 29 groups pass ([frozen] among them) and
+  the lock passes on its own, with every step of `make signoff-900`
+  passing. Setup +6.1 ps at 1,111 ps with the limits' 34.5 ps of
+  uncertainty, hold +5.6 ps.
 
-Both also pass with the release bars (`--release`, run 10).
+Both also passed with the release bars (`--release`) in run 10, on the
+same stage hashes. Run 13 did not run them again.
 
 The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x
 122.6 um). The layout is the placed and routed design of the base flow
@@ -64,49 +65,48 @@ only (`flow/eco_slew.tcl`), every other net held as fixed wiring; the
 
 | target | limit | 870 MHz (`eco6`) | 900 MHz (`eco900`) | source |
 |---|---|---|---|---|
-| `clk_core` setup at SS, `func` | slack >= 0 | +15.8 ps at 1,149 ps | +6.1 ps at 1,111 ps | sign-off, run 10 |
-| hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 10 |
-| die area | 22,505 to 22,506 um2 | 22,505.688 um2 | 22,505.688 um2 | sign-off, run 10 |
-| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 10 |
-| clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 10 |
-| slew | 320 ps | no pin over at any corner | none over | sign-off, run 10 |
-| detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 and 6) | the same wires | runs 5, 6 and 10 |
+| `clk_core` setup at SS, `func` | slack >= 0 | +15.8 ps at 1,149 ps | +6.1 ps at 1,111 ps | sign-off, run 13 |
+| hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 13 |
+| die area | 22,505 to 22,506 um2 | 22,505.688 um2 | 22,505.688 um2 | sign-off, run 13 |
+| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 13 |
+| clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 13 |
+| slew | 320 ps | no pin over at any corner | none over | sign-off, run 13 |
+| detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 and 6) | the same wires | runs 5, 6, 10 and 13 |
 | global route overflow | none | 0 on every layer (33.1% used), round 2 | the same wires | run 5 |
-| DRC | none | clean in sign-off's 50 windows; clean in 20 more draws of 50, which with them cover 98.8% of the rows' area | the same: clean in 21 draws, 98.8% of the rows' area | sign-off, run 10; `drc-coverage`, run 7; `drc-coverage-900`, run 10 |
-| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 10 |
-| RTL match, gate simulation | pass | pass | pass | sign-off, run 10 |
-| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 10 |
-| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 10 |
-| IR drop | 3% | 1.32% (9.23 mV) | 1.36% (9.50 mV) | sign-off, run 10 |
-| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 10 |
-| throughput | 2000 primitives per kilocycle at any `WB_DEPTH` from 2 to 6 | 2000 (`+test=workload`); 2000 at each `WB_DEPTH` from 2 to 6 (`make sim-depths`) | | bench, run 10; `sim-depths`, run 12 |
-| control outputs after reset | none unknown (four-state simulation) | none unknown (`make xcheck`) | | `xcheck`, run 12 |
-| stall loop and register bridge | proved | the stall loop's proof, induction, drain and cover tasks at `WB_DEPTH` 2 and 6, the bridge's pdr proof and cover: all pass (`make formal`) | | `formal`, run 12 |
-| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench, run 10 |
-| coverage | 90% of lines and branches | 100% and 100% | | sign-off, run 10 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 10; review draws, runs 7 and 9 |
-| cells | about 50,000 (limits plan 50,000) | 48,369 after synthesis, under sign-off's 75,000; 44,002 logic cells by sign-off's count | | sign-off's size group, run 12 (on run 12's synthesis); run 10 |
-| SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, run 10 |
-| views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | not yet run on the final layouts with the measured tables; base layout: pass, worst 0.14 ps, inputs under BUFx2 4.9 ps (run 11) | not yet run | `views-top`, `views-top-900`; run 10's views (old tables, 2 ps beside the wire) passed |
+| DRC | none | clean in sign-off's 50 windows; clean in 20 more draws of 50, which with them cover 98.8% of the rows' area | the same: clean in 21 draws, 98.8% of the rows' area | sign-off, run 13; `drc-coverage`, run 7; `drc-coverage-900`, run 10 |
+| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 13 |
+| RTL match, gate simulation | pass | pass | pass | sign-off, run 13 |
+| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 13 |
+| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 13 |
+| IR drop | 3% | 1.32% (9.23 mV) | 1.36% (9.50 mV) | sign-off, run 13 |
+| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 13 |
+| throughput | 2000 primitives per kilocycle at any `WB_DEPTH` from 2 to 6 | 2000 (`+test=workload`); 2000 at each `WB_DEPTH` from 2 to 6 (`make sim-depths`) | | bench and `sim-depths`, run 13 |
+| control outputs after reset | none unknown (four-state simulation) | none unknown (`make xcheck`) | | `xcheck`, run 13 |
+| stall loop and register bridge | proved | the stall loop's proof, induction, drain and cover tasks at `WB_DEPTH` 2 and 6, the bridge's pdr proof and cover: all pass (`make formal`) | | `formal`, run 13 |
+| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench, run 13 |
+| coverage | 90% of lines and branches | 100% and 100% | | sign-off, run 13 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 13; review draws, runs 7 and 9 |
+| cells | about 50,000 (limits plan 50,000) | 48,369 after synthesis, under sign-off's 75,000; 44,002 logic cells by sign-off's count | | sign-off's size group, run 13 |
+| SLVT share | 28% of cells | 7.3% (4,324 of 59,502) | 7.3% (4,326) | `check-final`, `check-final-900`, run 13 |
+| views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | ideal input edges: every port within 0.13 ps; under BUFx2: `prim_in_data[0]` 7.2 ps (hold, SS), over the bound (listed miss), every other input within 5.1 ps | the same to 0.01 ps | `views-top`, `views-top-900`, run 13 (both fail on that one port) |
 
-Every figure of run 10 equals that of runs 6 and 8, which first signed off
-these layouts (commits 43bbaf4 and fd16f59). Run 7 had rebuilt the 870 MHz
-revision from a fresh clone with an empty build folder in 6 h 34 min on
-eight threads, to the same figures.
+Every figure of run 13 equals that of runs 6, 8 and 10. Runs 6 and 8 first
+signed off these layouts (commits 43bbaf4 and fd16f59). The rebuild of run
+13 started in run 12 at 16:10 UTC on 2026-12-26 and reached the 900 MHz
+round at 00:42 on 2026-12-27. The base flow and round 1 ran in run 12, and
+round 2 ran again from its start in run 13. Its placement map is byte for
+byte the picture above.
 
 ## Release 1.0
 
-Release 1.0 is **not yet made**. Its rebuild from a fresh clone with an
-empty build folder has not yet run to its end: runs 10 and 11 each lost
-their build folder before the final layouts, and run 12 started again at
-16:10 UTC on 2026-12-26 (runs/r12_signoff_recipe.rst). It reached round
-1's GDS with the figures of the earlier runs and was in round 2's route
-when run 12 ended. The same rebuild is to serve the first `make signoff`
-and `make signoff-900` with every step.
-The stage hashes at this commit are those of run 10's layouts (`eco6`
-4ef256f18def2564, `eco900` e8c120ae74eb53ed). The sign-offs from a clean
-build folder, the views of the final layouts with the measured tables and
-their comparisons, and CI on the release commit are what remain.
+Release 1.0 is **not yet made**. `make release` has not run. Of its steps,
+run 13 ran `signoff`, `signoff-900`, `views`, `views-900`, `views-top`,
+`views-top-900` and `unit-picture` on the rebuilt layouts. `views-top` and
+`views-top-900` fail on one port, `prim_in_data[0]`, under the `BUFx2`
+driver (7.2 ps against their 6 ps bound), so `make release` would fail on
+those two steps as it stands. `release-bars`, `views-bad`, `views-top-bad`
+and `pin-order-bad` were not run on the rebuilt layouts, and CI has not run
+on a release commit.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
 `make views-900` (900 MHz, build/views_900), written from its final layout.
@@ -124,37 +124,38 @@ doc/integration.rst describes it for the top-level owner.
 | `hondo_pd.pins` | pin placement written from the layout |
 | `clock_edge_SS.txt`, `clock_edge_FF.txt` | how much later the registers see each clock for a given edge at its pin than with the views' ideal edge |
 
-Closed: both sign-offs with every group, the final checks and both scan
-shifts (run 10, on a kept build folder); the four-state simulation, the
-throughput at every `WB_DEPTH` from 2 to 6 and every proof on the frozen
-RTL (run 12); the pin order of both abstracts
-and written pin files against flow/hondo_pd.pins (run 10); views with
-measured output tables and input checks, compared with flat timing at SS
-and FF on the base layout (run 11).
+Closed: `make signoff` and `make signoff-900` with every step, on layouts
+rebuilt from an empty build folder (run 13): the command at both clocks,
+the final checks, both scan shifts, the four-state simulation, the
+throughput at every `WB_DEPTH` from 2 to 6 and every proof. The limits
+file equals the specification's (`--only lock`, run 13). The pin order of
+both abstracts and written pin files matches flow/hondo_pd.pins (runs 10
+and 13). Views with measured output tables and input checks were written
+from both final layouts, and with ideal input edges every port is within
+1 ps of flat timing at SS and FF (run 13).
 
 Open:
 
-- `make signoff` and `make signoff-900` with every step (the command,
-  the layout scripts and the RTL scripts in one run) have not run; each
-  part has passed in runs 10 and 12. No sign-off has run from a clean
-  build folder at this commit, and the views of the final layouts with the
-  measured tables have not been written or compared.
+- `make views-top` and `make views-top-900` fail on one port. Under the
+  SDC's `BUFx2` driver, the views read `prim_in_data[0]` 7.2 ps optimistic
+  for hold at SS (6.9 ps at FF, and 6.1 ps pessimistic for setup at FF),
+  against the comparison's 6 ps bound for driven inputs. Its net carries
+  16.3 fF between the pin and its one input buffer, where a typical
+  `prim_in_data` net carries under 1 fF. A top lumps the pin's capacitance
+  on its driver and flat timing sees the wire, so the longest input wire
+  differs most. The cause was read from the SPEF only, and the views and
+  the bound are unchanged. Every other input is within 5.1 ps.
+  doc/integration.rst gives the margins a top should leave.
 - DRC ran on windows that cover 98.8% of the rows' area of each layout
   (21 draws each, runs 7 and 10), not on the whole die.
-- The views' output tables and input checks are now measured on the
-  layout (run 11), so that a top sees the wire to each output pin and the
-  edge at each input; the views of run 10 read `scan_out` up to 15.8 ps
-  early and must not be used. Under the SDC's `BUFx2` driver the inputs
-  still differ from flat timing by up to 4.9 ps (`eng*_ready`, hold
-  optimistic, base layout), since a top lumps the pin's capacitance on its
-  driver. Every arc assumes an ideal edge at the clock pins: a 40 ps edge
-  there delays the registers by 11.8 ps at SS (base layout), which the
-  top must add to its clock at the pin (`clock_edge_*.txt` in the views).
-  At four times the SDC's loads the engine outputs read up to 1.7 ps off
-  flat timing (`eng4_data[37]`), beyond the 1 ps bound, for a cause only
-  partly traced. doc/integration.rst lists these limits with their
-  figures. The views of the final layouts with the measured tables come
-  from the release run.
+- The views' other limits. Every arc assumes an ideal edge at the clock
+  pins. A 40 ps edge there delays the registers by 11.8 ps at SS (base
+  layout, run 11), which the top must add to its clock at the pin
+  (`clock_edge_*.txt` in the views). At four times the SDC's loads the
+  engine outputs read up to 1.7 ps off flat timing (`eng4_data[37]`, base
+  layout, run 11), beyond the 1 ps bound, for a cause only partly traced.
+  The views of run 10 read `scan_out` up to 15.8 ps early and must not be
+  used. doc/integration.rst lists these limits with their figures.
 - The limits file asks at least 34.5 ps of setup uncertainty at any
   period, where the requirements give 3% of the period (33.3 ps at
   1.111 ns). The 900 MHz revision is timed with 34.5 ps, so it meets both;
