@@ -8,7 +8,7 @@ printed its verdict line, and every figure equals that of run 10.
 
 The RTL, the constraints and the flow are those of run 10 (stage hashes ``eco6``
 4ef256f18def2564, ``eco900`` e8c120ae74eb53ed). The clone stood at commit 94064db, which is the
-commit of run 12's record. The commit of this record changes documents only.
+commit of run 12's record. The commits of this record change documents and comments only.
 
 Rebuild
 -------
@@ -238,9 +238,37 @@ sign-off.
 
 doc/integration.rst gives the table of both corners and the margins that a top should leave.
 
+Bad inputs of the views and CI
+------------------------------
+
+On the rebuilt layouts, from 02:09, each bad input of the views' checks failed as it must, so each
+target passed. ``make pin-order-bad`` found the two swapped pins in the written pin file.
+``make views-bad`` found the driving cells and the loads left in, and the SDC without its loads.
+``make views-top-bad`` failed on all four bad inputs::
+
+    FAIL views_top: BC prim_in_data input hold: 450 of 512 ports outside the bound, worst prim_in_data[0] by -86.774 ps against -1.0 to 1.0 ps
+    FAIL views_top: BC eng*_data output hold: 768 of 768 ports outside the bound, worst eng1_data[106] by 208.803 ps against -1.0 to 1.0 ps
+    FAIL views_top: BC scan_out output setup: 16 of 16 ports outside the bound, worst scan_out[9] by 15.759 ps against -1.0 to 1.0 ps
+    FAIL views_top: WC l2_in_data input setup: 306 of 512 ports outside the bound, worst l2_in_data[213] by 11.974 ps against -6.0 to 6.0 ps
+
+``.ci/run`` on a fresh clone of 8b5f641 (this record's first commit), with an empty HOME, passed
+in 541 s.
+
+Release bars
+------------
+
+``make release-bars`` ran both configurations again with ``--release``, each with its own
+``--out``, on the rebuilt layouts in the clone at 94064db, from 02:23 to 02:54 (the commit of
+this record changes no stage's input)::
+
+    SIGNOFF PASS hondo_pd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hondo_pd_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+So every step of ``make release`` has now run on the rebuilt layouts, one target at a time. All of
+them pass except ``views-top`` and ``views-top-900``, which fail on ``prim_in_data[0]`` as above.
+
 Not run
 -------
 
-- ``make release-bars`` (both sign-offs again with ``--release``), ``views-bad``,
-  ``views-top-bad`` and ``pin-order-bad``: the release steps that this run did not reach. Release
+- ``make release`` as one target. It would fail on ``views-top`` and ``views-top-900``. Release
   1.0 is not made.

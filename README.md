@@ -36,7 +36,7 @@ clone had no specification lock beside it, so the command's lock group was
 not applicable there. `signoff run --only lock` passed for both
 configurations in the checkout at the same commit. Every figure equals
 that of run 10. The figures below come from run 13 at 94064db. Later
-commits change documents only, and the stage hashes are unchanged (`eco6`
+commits change documents and comments only, and the stage hashes are unchanged (`eco6`
 4ef256f18def2564, `eco900` e8c120ae74eb53ed).
 
 - **870 MHz** (signoff/hondo_pd.toml, variant `eco6`): **SIGNOFF PASS
@@ -50,8 +50,8 @@ commits change documents only, and the stage hashes are unchanged (`eco6`
   passing. Setup +6.1 ps at 1,111 ps with the limits' 34.5 ps of
   uncertainty, hold +5.6 ps.
 
-Both also passed with the release bars (`--release`) in run 10, on the
-same stage hashes. Run 13 did not run them again.
+Both also pass with the release bars (`make release-bars`, run 13, on the
+rebuilt layouts).
 
 The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x
 122.6 um). The layout is the placed and routed design of the base flow
@@ -99,14 +99,13 @@ byte the picture above.
 
 ## Release 1.0
 
-Release 1.0 is **not yet made**. `make release` has not run. Of its steps,
-run 13 ran `signoff`, `signoff-900`, `views`, `views-900`, `views-top`,
-`views-top-900` and `unit-picture` on the rebuilt layouts. `views-top` and
-`views-top-900` fail on one port, `prim_in_data[0]`, under the `BUFx2`
-driver (7.2 ps against their 6 ps bound), so `make release` would fail on
-those two steps as it stands. `release-bars`, `views-bad`, `views-top-bad`
-and `pin-order-bad` were not run on the rebuilt layouts, and CI has not run
-on a release commit.
+Release 1.0 is **not yet made**. `make release` has not run as one target,
+but run 13 ran each of its steps on the rebuilt layouts: `signoff`,
+`signoff-900`, `release-bars`, `views`, `views-900`, `views-top`,
+`views-top-900`, `views-bad`, `views-top-bad`, `pin-order-bad` and
+`unit-picture`. Every step passed except `views-top` and `views-top-900`.
+They fail on one port, `prim_in_data[0]`, under the `BUFx2` driver (7.2 ps
+against their 6 ps bound), so `make release` fails as it stands.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
 `make views-900` (900 MHz, build/views_900), written from its final layout.
@@ -132,7 +131,9 @@ file equals the specification's (`--only lock`, run 13). The pin order of
 both abstracts and written pin files matches flow/hondo_pd.pins (runs 10
 and 13). Views with measured output tables and input checks were written
 from both final layouts, and with ideal input edges every port is within
-1 ps of flat timing at SS and FF (run 13).
+1 ps of flat timing at SS and FF (run 13). Both sign-offs pass with the
+release bars, and every bad input of the views' checks fails as it must
+(run 13).
 
 Open:
 
@@ -175,8 +176,8 @@ Verilog 13.0, SymbiYosys 0.68 with Z3 4.13.3, KLayout 0.30.8 and signoff
 1.6d. CI (`.ci/run` from a fresh clone with an empty HOME) passed on
 d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9), on f933479 in
 9.7 min at its landing, on 2828079 in 10.3 min beside the release
-rebuild (run 10), and on cff394a in 13.6 min beside the release rebuild
-(run 11).
+rebuild (run 10), on cff394a in 13.6 min beside the release rebuild
+(run 11), and on 8b5f641 in 9.0 min (run 13).
 
 ## Tools
 
