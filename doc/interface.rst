@@ -277,22 +277,25 @@ specification*, Engine positions and skew), so, while the slowest engine
 stays at position P:
 
 - the block takes no primitive that would be numbered more than
-  ``SKEW`` + 7 past P, or 15 past P where that is larger;
+  ``SKEW`` + 7 past P, or 15 past P where that is larger. After a write
+  lowers ``SKEW`` below the lag, up to four more pairs that touch an
+  engine are taken whatever their numbers, and they wait in IN to B3
+  until the lag is within the new limit;
 - no record is written for an engine whose sequence number is more than
   ``SKEW`` + 1 ahead of the position of the slowest engine at that time,
   or more than 7 ahead where that is larger;
-- while no setup write waits and no engine's storage is full (below), the
-  block goes on taking the pairs offered until every number up to
-  P + ``SKEW`` - 8 has been given and its records written.
+- while no setup write waits and no engine holds 128 + ``WB_DEPTH``
+  records or more, the block goes on taking the pairs offered until every
+  number up to P + ``SKEW`` - 8 has been given and its records written.
 
 Nor does the block stop early. While one engine holds a record that it does
 not take, every other engine is ready, no setup write waits, every
-primitive taken touches exactly one engine and the held engine's storage of
-128 + ``WB_DEPTH`` + 3 records has room for every primitive taken for it,
-the block keeps taking pairs until it has taken a primitive ``SKEW``
-sequence numbers ahead of that engine's position. A primitive for an engine
-whose storage is full waits in B3 and stops every pair behind it until that
-engine takes records again.
+primitive taken touches exactly one engine and at most 128 + ``WB_DEPTH``
+primitives are taken for the held engine, the block keeps taking pairs
+until it has taken a primitive ``SKEW`` sequence numbers ahead of that
+engine's position. A primitive for an engine that holds 128 + ``WB_DEPTH``
+records or more, three short of its storage, can wait in B3 and stop every
+pair behind it until that engine takes records again.
 
 The block also stops taking pairs before any engine's storage would
 overflow. No sequence of inputs and ready patterns loses, duplicates or
@@ -403,10 +406,11 @@ ready, and no engine more than ``SKEW`` + 8 numbers behind the next number
 when ``reg_req`` rises, ``reg_ack`` rises within 10 ``clk_reg`` cycles of
 ``reg_req``. If an engine is further behind, the write also waits while it
 drains to the limit, one record per cycle. If the binning stages hold a
-primitive for an engine that is stopped with its storage full, the write
-waits until that engine takes records again. The write also waits while
-the block is stopped on the skew limit, until the slowest engine takes
-records again. A write that raises ``SKEW`` cannot release that stop.
+primitive for an engine that is stopped holding 128 + ``WB_DEPTH`` records
+or more, the write waits until that engine takes records again. The write
+also waits while the block is stopped on the skew limit, until the slowest
+engine takes records again. A write that raises ``SKEW`` cannot release
+that stop.
 
 A ``MAP`` write whose six fields are not a permutation of 0 to 5 waits and
 holds ``prim_in_ready`` like any setup write. It is then not applied: it

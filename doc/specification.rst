@@ -285,7 +285,17 @@ pairs can take numbers in that time and six primitives wait behind them,
 which gives P + 15 at small thresholds. While the block is stopped on the
 limit, S > P + ``SKEW`` with at most six primitives in IN to B2 and two
 numbered ones in B3, so every number up to P + ``SKEW`` - 8 has been
-written. *Hondo-PD interface*, Skew throttle, states these bounds.
+written.
+
+The starting point S <= P + ``SKEW`` holds unless a write has lowered
+``SKEW`` below the lag. Such a write is applied with IN to B3 empty, and
+the new threshold reaches the flags two edges later, before the first pair
+taken after the write reaches B2 four edges after it. The accept judges a
+pair only once it stands in B2, so the first pair that touches an engine
+still enters B3 and takes its numbers, and the three pairs behind it wait
+in IN to B2: up to four such pairs whatever their numbers. No record of
+them is written until the lag is within the new limit. *Hondo-PD
+interface*, Skew throttle, states these bounds.
 
 The threshold field is 14 bits wide. Culled primitives take no number,
 which is what bounds the lag. Otherwise a stopped engine followed by 65,536
