@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: release release-bars all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-900 drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco-slew-bad \
+.PHONY: release release-bars all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-900 drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco7 eco-slew-bad eco-port-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift scan-shift-900 picture
 
@@ -321,12 +321,71 @@ eco-slew-bad: final
 	  cp $(ECOSLEW_BAD_LOG) $(FLOW_WORK)/eco_slew_bad_$${case%%:*}.log; \
 	done
 
+# ECO ROUND 7
+# Port buffers (flow/eco_port.tcl) on round 6's layout, in the variant 'eco7': each input port of
+# ECO7_PORT_BUFFERS gets a buffer beside its pin that drives the port's old loads, and only the
+# changed nets are routed (flow/eco_route_changed.tcl). On round 6's layout prim_in_data[0], the
+# valid bit of slot 0, ran 93 um from its pin to its one input buffer near the input stage, with
+# 16.3 fF on the net, and a top timing the block through its views read its hold 7.2 ps better
+# than the block's own timing (runs/r13_signoff_every_step.rst). The ready inputs eng0_ready to
+# eng4_ready also run 33 to 61 um to their buffers, but they carry the worst setup paths at
+# 1,111 ps (eng2_ready, +6.1 ps in run 13), a buffer would add its delay to them, and the views
+# read them within 4.7 ps; they are left as they are.
+ECO7_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco7
+ECO7_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco7
+ORFS_ECO7 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco7,$(ORFS))
+ECO7_PORT_BUFFERS := prim_in_data[0]
+ECO7_PORT_BUFFER := BUFx4f_ASAP7_75t_L
+ECO7_PORT_REACH := 5
+ECO7_ENV = HONDO_ECO_PORT_BUFFERS='$(ECO7_PORT_BUFFERS)' HONDO_ECO_PORT_BUFFER=$(ECO7_PORT_BUFFER) \
+  HONDO_ECO_PORT_REACH=$(ECO7_PORT_REACH) HONDO_ECO_ROUTE_SCRIPT=$(CURDIR)/flow/eco_route_changed.tcl
+ECO7_HASH := $(call hash,flow/eco_port.tcl flow/eco_route_changed.tcl,$(ECO6_HASH) $(ECO7_PORT_BUFFERS) \
+  $(ECO7_PORT_BUFFER) $(ECO7_PORT_REACH))
+$(call stamp_valid,eco7,$(ECO7_RESULTS)/6_final.gds)
+
+eco7: $(STAMPS)/eco7.$(ECO7_HASH)
+$(STAMPS)/eco7.$(ECO7_HASH): $(STAMPS)/eco6.$(ECO6_HASH)
+	rm -f $(STAMPS)/eco7.*
+	rm -rf $(ECO7_RESULTS) $(ECO7_LOGS)
+	mkdir -p $(ECO7_LOGS)
+	$(call eco_copy,$(ECO7_RESULTS),$(ECO6_RESULTS))
+	$(ECO7_ENV) $(ORFS_ECO7) run RUN_SCRIPT=$(CURDIR)/flow/eco_port.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO complete' $(ECO7_LOGS)/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(ECO7_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco7.txt
+	$(ORFS_ECO7) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Bad inputs for the port round, on copies of round 6's layout in the variant 'ecoportbad'. The
+# first three break the shared route steps as flow/eco_slew_bad.tcl does for round 5's script;
+# 'far' asks for a buffer within 0 um of its pin, and 'output' names an output port. Each must
+# stop the round on the check named.
+ECOPORT_BAD := $(FLOW_WORK)/results/asap7/hondo_pd/ecoportbad
+ECOPORT_BAD_LOG := $(FLOW_WORK)/logs/asap7/hondo_pd/ecoportbad/6_0_eco.log
+ECOPORT_BAD_CASES := no_report:FLW-0062 violation:FLW-0061 unwired:FLW-0051 far:FLW-0064 output:FLW-0065
+eco-port-bad: $(STAMPS)/eco6.$(ECO6_HASH)
+	for entry in $(ECOPORT_BAD_CASES); do \
+	  name=$${entry%%:*}; check=$${entry##*:}; \
+	  rm -rf $(ECOPORT_BAD) $(dir $(ECOPORT_BAD_LOG)) && mkdir -p $(dir $(ECOPORT_BAD_LOG)) && \
+	  $(call eco_copy,$(ECOPORT_BAD),$(ECO6_RESULTS)) && \
+	  case $$name in \
+	    far) settings="HONDO_ECO_PORT_REACH=0"; script=eco_port.tcl;; \
+	    output) settings="HONDO_ECO_PORT_BUFFERS=eng0_valid"; script=eco_port.tcl;; \
+	    *) settings="HONDO_ECO_BAD=$$name HONDO_ECO_ROUND_SCRIPT=$(CURDIR)/flow/eco_port.tcl"; script=eco_slew_bad.tcl;; \
+	  esac; \
+	  env $(ECO7_ENV) $$settings $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecoportbad,$(ORFS)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/$$script RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 || true; \
+	  if grep -q '^ECO complete' $(ECOPORT_BAD_LOG); then echo "$$name passed, but must fail" >&2; exit 1; fi; \
+	  grep -q "$$check" $(ECOPORT_BAD_LOG) || { echo "$$name did not stop on $$check" >&2; exit 1; }; \
+	  echo "$$name: stopped on $$check, as it must"; \
+	  cp $(ECOPORT_BAD_LOG) $(FLOW_WORK)/eco_port_bad_$$name.log; \
+	done
+
 # FINAL LAYOUT OF THE 870 MHZ REVISION
 # The last round, which sign-off, the final checks, the views, the picture and the 900 MHz round
 # read.
-FINAL_RESULTS := $(ECO6_RESULTS)
-FINAL_HASH := $(ECO6_HASH)
-FINAL_STAMP := $(STAMPS)/eco6.$(ECO6_HASH)
+FINAL_RESULTS := $(ECO7_RESULTS)
+FINAL_HASH := $(ECO7_HASH)
+FINAL_STAMP := $(STAMPS)/eco7.$(ECO7_HASH)
 final: $(FINAL_STAMP)
 
 # 900 MHZ ROUND 1
