@@ -330,7 +330,7 @@ eco-slew-bad: final
 # than the block's own timing (runs/r13_signoff_every_step.rst). The ready inputs eng0_ready to
 # eng4_ready also run 33 to 61 um to their buffers, but they carry the worst setup paths at
 # 1,111 ps (eng2_ready, +6.1 ps in run 13), a buffer would add its delay to them, and the views
-# read them within 4.7 ps; they are left as they are.
+# read them within 5.1 ps; they are left as they are.
 ECO7_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco7
 ECO7_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco7
 ORFS_ECO7 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco7,$(ORFS))

@@ -79,10 +79,11 @@ views-bad: final
 # timed twice: with an ideal edge at every input (WC, BC), where every port must lie within 1 ps
 # of flat timing, and with the SDC's BUFx2 driving every input (WC_BUFx2, BC_BUFx2), where the
 # inputs get a bound of their own, VIEWS_TOP_INPUT_BOUND: the top lumps the pin's capacitance on
-# the driver, where flat timing sees the wire shield part of it. On the final layouts one input,
-# prim_in_data[0] with 16.3 fF on its net, reads 7.2 ps, over this bound, so both targets fail
-# there (a listed miss, run 13); every other input is within 5.1 ps. The targets read the views as
-# 'make views' and 'make views-900' left them and rebuild none of them.
+# the driver, where flat timing sees the wire shield part of it, so the longest input wires differ
+# most. On round 6's layout prim_in_data[0], with 16.3 fF on its net, read 7.2 ps, over this bound
+# (run 13); round 7 put a buffer at its pin (flow/eco_port.tcl). On the final layouts every input
+# is within 5.1 ps, the most at eng2_ready (run 14). The targets read the views as 'make views'
+# and 'make views-900' left them and rebuild none of them.
 VIEWS_TOP := $(BUILD)/views_top
 VIEWS_TOP_900 := $(BUILD)/views_top_900
 VIEWS_TOP_RUN := openroad -exit -no_init -threads 4 scripts/views_top.tcl

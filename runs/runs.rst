@@ -168,3 +168,16 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (round 2)
      - 0 router markers; sign-off DRC clean in 50 windows at each clock
      - 58.2%
+   * - 14
+     - r14_port_buffer.rst
+     - ECO round 7 on round 6's layout: a buffer 2.3 um from the ``prim_in_data[0]`` pin, whose
+       net had run 93.5 um to its input buffer, routed with every other net held (0 violations);
+       the 900 MHz round again (the same two swaps); ``make signoff`` and ``make signoff-900``
+       passed with every step, and ``views-top`` and ``views-top-900`` pass, every driven input
+       within 5.1 ps
+     - +15.9 ps; +6.1 ps at 900 MHz
+     - 0
+     - +5.6 ps
+     - 0 (round 2)
+     - 0 router markers; sign-off DRC clean in 50 windows at each clock
+     - 58.2%
