@@ -22,7 +22,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) WB_DEPTH=$(WB_DEPTH) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: release release-bars all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-900 drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco7 eco-slew-bad eco-port-bad \
+.PHONY: release release-bars all synth outline floorplan gplace place cts grt route finish gds eco eco2 eco2-trial eco900 views signoff signoff-900 check-final-900 views-900 views-bad drc-coverage drc-coverage-900 drc-coverage-bad final eco-vt-bad eco3 eco4 eco5 eco6 eco7 eco8 eco-slew-bad eco-port-bad \
   ci ci-function ci-layout ci-flow ci-bad check-flow check-floorplan cell-count report-placed early clean-flow \
   check-final check-final-bad scan-shift scan-shift-900 picture
 
@@ -321,38 +321,56 @@ eco-slew-bad: final
 	  cp $(ECOSLEW_BAD_LOG) $(FLOW_WORK)/eco_slew_bad_$${case%%:*}.log; \
 	done
 
-# ECO ROUND 7
-# Port buffers (flow/eco_port.tcl) on round 6's layout, in the variant 'eco7': each input port of
-# ECO7_PORT_BUFFERS gets a buffer beside its pin that drives the port's old loads, and only the
-# changed nets are routed (flow/eco_route_changed.tcl). On round 6's layout prim_in_data[0], the
-# valid bit of slot 0, ran 93 um from its pin to its one input buffer near the input stage, with
-# 16.3 fF on the net, and a top timing the block through its views read its hold 7.2 ps better
-# than the block's own timing (runs/r13_signoff_every_step.rst). The ready inputs eng0_ready to
-# eng4_ready also run 33 to 61 um to their buffers, but they carry the worst setup paths at
-# 1,111 ps (eng2_ready, +6.1 ps in run 13), a buffer would add its delay to them, and the views
-# read them within 5.1 ps; they are left as they are.
-ECO7_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco7
-ECO7_LOGS := $(FLOW_WORK)/logs/asap7/hondo_pd/eco7
-ORFS_ECO7 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco7,$(ORFS))
+# ECO ROUNDS 7 AND 8
+# Port buffers (flow/eco_port.tcl): each input port of the round's list gets a buffer beside its
+# pin that drives the port's old loads, and only the changed nets are routed
+# (flow/eco_route_changed.tcl). Round 7, in the variant 'eco7' on round 6's layout, buffers
+# prim_in_data[0], the valid bit of slot 0, which ran 93 um from its pin to its one input buffer
+# near the input stage, with 16.3 fF on the net: a top timing the block through its views read
+# its hold 7.2 ps better than the block's own timing (runs/r13_signoff_every_step.rst). Round 8,
+# in 'eco8' on round 7's layout, buffers eng2_ready, which runs 51 um to its buffer and carries
+# the worst setup paths at 1,111 ps (+6.1 ps in run 14). A trial of round 8 with all four ready
+# inputs that run over 30 um (variant 'eco8trial', run 15) moved their worst setup at 1,149 ps,
+# by the flow's timing, by +10.7 ps at eng2_ready, +0.1 ps at eng0_ready, -10.4 ps at eng1_ready
+# and -11.1 ps at eng4_ready, whose own buffers are nearer their loads or already strong; only
+# eng2_ready is buffered.
+ECO_PORT_BUFFER := BUFx4f_ASAP7_75t_L
+ECO_PORT_REACH := 5
+ECO_PORT_ENV = HONDO_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) HONDO_ECO_PORT_REACH=$(ECO_PORT_REACH) \
+  HONDO_ECO_ROUTE_SCRIPT=$(CURDIR)/flow/eco_route_changed.tcl
 ECO7_PORT_BUFFERS := prim_in_data[0]
-ECO7_PORT_BUFFER := BUFx4f_ASAP7_75t_L
-ECO7_PORT_REACH := 5
-ECO7_ENV = HONDO_ECO_PORT_BUFFERS='$(ECO7_PORT_BUFFERS)' HONDO_ECO_PORT_BUFFER=$(ECO7_PORT_BUFFER) \
-  HONDO_ECO_PORT_REACH=$(ECO7_PORT_REACH) HONDO_ECO_ROUTE_SCRIPT=$(CURDIR)/flow/eco_route_changed.tcl
-ECO7_HASH := $(call hash,flow/eco_port.tcl flow/eco_route_changed.tcl,$(ECO6_HASH) $(ECO7_PORT_BUFFERS) \
-  $(ECO7_PORT_BUFFER) $(ECO7_PORT_REACH))
-$(call stamp_valid,eco7,$(ECO7_RESULTS)/6_final.gds)
+ECO8_PORT_BUFFERS := eng2_ready
 
+# $(1): variant; $(2): the results of the round before; $(3): the ports to buffer
+define eco_port_round
+	rm -f $(STAMPS)/$(1).*
+	rm -rf $(FLOW_WORK)/results/asap7/hondo_pd/$(1) $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)
+	mkdir -p $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)
+	$(call eco_copy,$(FLOW_WORK)/results/asap7/hondo_pd/$(1),$(2))
+	$(ECO_PORT_ENV) HONDO_ECO_PORT_BUFFERS='$(3)' $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(ORFS)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_port.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q '^ECO complete' $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)/6_0_eco.log
+	grep -E '^ECO|^tns|^worst|violation count' $(FLOW_WORK)/logs/asap7/hondo_pd/$(1)/6_0_eco.log \
+	  | tee $(FLOW_WORK)/$(1).txt
+	$(subst FLOW_VARIANT=base,FLOW_VARIANT=$(1),$(ORFS)) do-6_final.sdc do-6_report do-gds
+endef
+
+ECO7_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco7
+ECO7_HASH := $(call hash,flow/eco_port.tcl flow/eco_route_changed.tcl,$(ECO6_HASH) $(ECO7_PORT_BUFFERS) \
+  $(ECO_PORT_BUFFER) $(ECO_PORT_REACH))
+$(call stamp_valid,eco7,$(ECO7_RESULTS)/6_final.gds)
 eco7: $(STAMPS)/eco7.$(ECO7_HASH)
 $(STAMPS)/eco7.$(ECO7_HASH): $(STAMPS)/eco6.$(ECO6_HASH)
-	rm -f $(STAMPS)/eco7.*
-	rm -rf $(ECO7_RESULTS) $(ECO7_LOGS)
-	mkdir -p $(ECO7_LOGS)
-	$(call eco_copy,$(ECO7_RESULTS),$(ECO6_RESULTS))
-	$(ECO7_ENV) $(ORFS_ECO7) run RUN_SCRIPT=$(CURDIR)/flow/eco_port.tcl RUN_LOG_NAME_STEM=6_0_eco
-	grep -q '^ECO complete' $(ECO7_LOGS)/6_0_eco.log
-	grep -E '^ECO|^tns|^worst|violation count' $(ECO7_LOGS)/6_0_eco.log | tee $(FLOW_WORK)/eco7.txt
-	$(ORFS_ECO7) do-6_final.sdc do-6_report do-gds
+	$(call eco_port_round,eco7,$(ECO6_RESULTS),$(ECO7_PORT_BUFFERS))
+	touch $@
+
+ECO8_RESULTS := $(FLOW_WORK)/results/asap7/hondo_pd/eco8
+ECO8_HASH := $(call hash,flow/eco_port.tcl flow/eco_route_changed.tcl,$(ECO7_HASH) $(ECO8_PORT_BUFFERS) \
+  $(ECO_PORT_BUFFER) $(ECO_PORT_REACH))
+$(call stamp_valid,eco8,$(ECO8_RESULTS)/6_final.gds)
+eco8: $(STAMPS)/eco8.$(ECO8_HASH)
+$(STAMPS)/eco8.$(ECO8_HASH): $(STAMPS)/eco7.$(ECO7_HASH)
+	$(call eco_port_round,eco8,$(ECO7_RESULTS),$(ECO8_PORT_BUFFERS))
 	touch $@
 
 # Bad inputs for the port round, on copies of round 6's layout in the variant 'ecoportbad'. The
@@ -372,7 +390,8 @@ eco-port-bad: $(STAMPS)/eco6.$(ECO6_HASH)
 	    output) settings="HONDO_ECO_PORT_BUFFERS=eng0_valid"; script=eco_port.tcl;; \
 	    *) settings="HONDO_ECO_BAD=$$name HONDO_ECO_ROUND_SCRIPT=$(CURDIR)/flow/eco_port.tcl"; script=eco_slew_bad.tcl;; \
 	  esac; \
-	  env $(ECO7_ENV) $$settings $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecoportbad,$(ORFS)) run \
+	  env $(ECO_PORT_ENV) HONDO_ECO_PORT_BUFFERS='$(ECO7_PORT_BUFFERS)' $$settings \
+	    $(subst FLOW_VARIANT=base,FLOW_VARIANT=ecoportbad,$(ORFS)) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/$$script RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 || true; \
 	  if grep -q '^ECO complete' $(ECOPORT_BAD_LOG); then echo "$$name passed, but must fail" >&2; exit 1; fi; \
 	  grep -q "$$check" $(ECOPORT_BAD_LOG) || { echo "$$name did not stop on $$check" >&2; exit 1; }; \
@@ -383,9 +402,9 @@ eco-port-bad: $(STAMPS)/eco6.$(ECO6_HASH)
 # FINAL LAYOUT OF THE 870 MHZ REVISION
 # The last round, which sign-off, the final checks, the views, the picture and the 900 MHz round
 # read.
-FINAL_RESULTS := $(ECO7_RESULTS)
-FINAL_HASH := $(ECO7_HASH)
-FINAL_STAMP := $(STAMPS)/eco7.$(ECO7_HASH)
+FINAL_RESULTS := $(ECO8_RESULTS)
+FINAL_HASH := $(ECO8_HASH)
+FINAL_STAMP := $(STAMPS)/eco8.$(ECO8_HASH)
 final: $(FINAL_STAMP)
 
 # 900 MHZ ROUND 1

@@ -5,7 +5,8 @@ Run 13 left ``make views-top`` and ``make views-top-900`` failing on one port. U
 ``BUFx2`` driver the views read the hold of ``prim_in_data[0]`` 7.2 ps optimistic at SS, over
 the comparison's 6 ps bound. This run found the cause in the layout, mended it with a scripted
 ECO round on the routed database, and ran every step of a release on the new layouts. Every step
-passed.
+that ended passed. The 900 MHz release bars were stopped by mistake before their verdict, and
+round 8 (run 15) then changed the layouts again.
 
 All times are UTC on 2026-12-27. The build folder is the one that run 13 rebuilt from an empty
 folder (rounds 1 to 6 and the 900 MHz round). Round 7 and the new 900 MHz round ran in it from
@@ -255,12 +256,22 @@ The functional SDC without its loads failed its own check too.
 Release bars
 ------------
 
-``make release-bars`` started at 05:03 and had not ended at this commit.
+``make release-bars`` started at 05:03. The 870 MHz run with ``--release`` ended at 05:18::
+
+    SIGNOFF PASS hondo_pd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 900 MHz run with ``--release`` was stopped at about 05:25, after 18 of its groups had
+reported with none failed, and gave no verdict.
+It had been started in one shell job with the DRC draws below, and stopping those draws by
+their process group stopped it too. Run 15 ran the release bars again on its own layouts.
 
 DRC over more of the die
 ------------------------
 
-``make -j2 drc-coverage`` started at 05:03 on ``eco7``'s GDS and had not ended at this commit.
+``make -j2 drc-coverage`` started at 05:03 on ``eco7``'s GDS, two draws at a time on three
+threads each. Seeds 1 to 4 passed (``PASS  drc  3 of 3 items passed``, 580 to 625 s each).
+The target was stopped at about 05:25 in seeds 5 and 6, because round 8 (run 15) was to change the
+final layout again, and no coverage tally was made.
 
 Layout picture
 --------------
@@ -275,5 +286,7 @@ Not run
 
 - ``make release`` as one target, and a rebuild of round 7 from a fresh clone. Rounds 1 to 6 of
   this build folder were rebuilt from empty in runs 12 and 13.
-- ``make drc-coverage-900`` on the new 900 MHz layout. Its own sign-off draw passed.
+- ``make drc-coverage`` past seed 4 and ``make drc-coverage-900``. Each layout's own sign-off
+  draw passed.
+- The 900 MHz release bars (stopped, above).
 - ``make eco-slew-bad``, whose script did not change.

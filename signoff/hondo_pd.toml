@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/hondo_pd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/hondo_pd/eco7/6_final.odb"
-gds = "build/flow/results/asap7/hondo_pd/eco7/6_final.gds"
+odb = "build/flow/results/asap7/hondo_pd/eco8/6_final.odb"
+gds = "build/flow/results/asap7/hondo_pd/eco8/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

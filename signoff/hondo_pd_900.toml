@@ -7,7 +7,7 @@ odb = "build/flow/results/asap7/hondo_pd/eco900/6_final.odb"
 gds = "build/flow/results/asap7/hondo_pd/eco900/6_final.gds"
 
 [frozen]
-start = "build/flow/results/asap7/hondo_pd/eco7/6_final.odb"
+start = "build/flow/results/asap7/hondo_pd/eco8/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the 900 MHz revision is timing ECO rounds on the routed 870 MHz database, with the netlist's function, the clock tree and the pins unchanged"
 
