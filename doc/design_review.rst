@@ -53,7 +53,7 @@ the named test or run has passed.
        empty.
      - Every bench run scores each transfer at the ports, with stalls of
        every cause in ``+test=random`` and ``+test=fill``.
-     - Passed (bench at 732e22c). Also proved by ``make formal`` (run 14, in ``make signoff``): no pair is taken while IN holds.
+     - Passed (bench at 732e22c). Also proved by ``make formal`` (run 15, in ``make signoff``): no pair is taken while IN holds.
    * - DR-3
      - ``WB_DEPTH`` = 2 and every pair hits engine 0 twice. The occupancy
        runs 1, 2, 3, because the flag did not count the pair entering in
@@ -65,7 +65,7 @@ the named test or run has passed.
        depth, every record scored. A formal proof of no overflow at depths 2
        and 6 by ``make formal`` (abc pdr), since the bench cannot change the
        parameter.
-     - Passed (bench at 732e22c). Proved by ``make formal`` at depths 2 and 6 (run 14, in ``make signoff``).
+     - Passed (bench at 732e22c). Proved by ``make formal`` at depths 2 and 6 (run 15, in ``make signoff``).
    * - DR-4
      - ``SKEW`` = 32, pairs (e1, e2) for 49 cycles, then one (e0, e3).
        While the new record of e0 sat in the FIFO, a position taken as the
@@ -81,7 +81,7 @@ the named test or run has passed.
        and ``+test=workload``, each required to reach 2000
        ``prims_per_kcycle``. ``make sim-depths`` runs the throughput
        pattern at each depth from 2 to 6.
-     - Passed (bench at 732e22c), 2000 in both runs. ``make sim-depths`` gives 2000 at each depth from 2 to 6 (run 14, in ``make signoff``).
+     - Passed (bench at 732e22c), 2000 in both runs. ``make sim-depths`` gives 2000 at each depth from 2 to 6 (run 15, in ``make signoff``).
    * - DR-5
      - Engine 0 is stopped with one record, then 65,536 off-screen
        primitives arrive. No flag stops a culled pair, so the lag wraps to
@@ -109,7 +109,7 @@ the named test or run has passed.
        then an access in the first cycle after the reset.
        ``formal/hondo_reg_bridge.sby``: an acknowledge only for a request
        raised since the reset, and answered for that request.
-     - Passed (bench at 732e22c). Proved with abc pdr by ``make formal-bridge`` (run 14, in ``make signoff``).
+     - Passed (bench at 732e22c). Proved with abc pdr by ``make formal-bridge`` (run 15, in ``make signoff``).
    * - DR-7
      - With ``reg_addr`` going straight to ``clk_core`` flops and
        ``reg_rdata`` coming from a ``clk_core`` register, each port path is
@@ -175,7 +175,7 @@ the named test or run has passed.
      - ``+test=coreset``: core resets in mid-L2 traffic, every beat checked
        at ``l2_out`` two cycles later. The four-state simulation showing
        ``l2_out_valid`` known two cycles after ``l2_in_valid``.
-     - Passed (bench at 732e22c). ``make xcheck`` finds no unknown control output (run 14, in ``make signoff``).
+     - Passed (bench at 732e22c). ``make xcheck`` finds no unknown control output (run 15, in ``make signoff``).
    * - DR-12
      - ``MAP`` = {0, 0, 2, 3, 4, 5}. A primitive over columns 0 and 1
        covers two classes of engine 0, and a record holds one range, so the
@@ -211,7 +211,7 @@ the named test or run has passed.
        read back and used for binning is the old or the written one.
        ``formal/hondo_reg_bridge.sby``: the core completes only the current
        request.
-     - Passed (bench at 732e22c). Proved with abc pdr by ``make formal-bridge`` (run 14, in ``make signoff``).
+     - Passed (bench at 732e22c). Proved with abc pdr by ``make formal-bridge`` (run 15, in ``make signoff``).
    * - R2-2
      - ``WB_DEPTH`` = 4, engine 0 stopped at 131 of 135 records, then
        back-to-back pairs that both hit engine 0. With present-state counts
@@ -224,7 +224,7 @@ the named test or run has passed.
      - ``+test=fill``: engine 0 stopped and filled by singles to 129, 131,
        133, 134 and 135 records, then back-to-back doubles for engine 0,
        with every record scored.
-     - Passed (bench at 732e22c), filled to 129 to 135 records on each engine. No overflow proved at depths 2 and 6 (``make formal``, run 14, in ``make signoff``).
+     - Passed (bench at 732e22c), filled to 129 to 135 records on each engine. No overflow proved at depths 2 and 6 (``make formal``, run 15, in ``make signoff``).
    * - R2-3
      - A read completes and its completion is still crossing into
        ``clk_reg`` when ``rst_core_n`` is asserted. If the core reset
@@ -240,12 +240,12 @@ the named test or run has passed.
 
 Bench runs are named by their plusargs. The figures in the bench cells are
 those of the signoff bench at commit 732e22c. Sign-off's bench group ran the
-same tests again in run 14 at commit 684d5f7, and they passed. ``make formal``
-(with the bridge proof), ``make sim-depths`` and ``make xcheck`` ran as steps
-of ``make signoff`` and again of ``make signoff-900`` in run 14 at commit
-684d5f7, on the RTL frozen at dc1afe4, and every one passed
-(runs/r14_port_buffer.rst). Sign-off timing, power and IR were recorded on
-run 6's layouts (runs/signoff.csv, runs/r06_eco5.rst). Run 13 gave the
-same figures on layouts rebuilt from an empty build folder, and run 14 the
-same on the layouts with round 7's port buffer, setup 0.07 ps better at
-each clock.
+same tests again in run 15, on the inputs of commit 15c3abc, and they
+passed. ``make formal`` (with the bridge proof), ``make sim-depths`` and
+``make xcheck`` ran as steps of ``make signoff`` and again of ``make
+signoff-900`` in run 15, on the RTL frozen at dc1afe4, and every one passed
+(runs/r15_ready_buffer.rst). Sign-off timing, power and IR were recorded
+on run 6's layouts (runs/signoff.csv, runs/r06_eco5.rst). Run 13 gave the
+same figures on layouts rebuilt from an empty build folder. Runs 14 and 15
+added a port buffer each, and run 15 gave setup 3.2 ps better at 870 MHz
+and 2.3 ps better at 900 MHz, the other figures within 2% of the record.

@@ -5,22 +5,21 @@ Hondo-PD is delivered to the top as one hard block, ``hondo_pd``, built in
 ASAP7 on a die of 183.600 x 122.580 um with its long edges north and south
 (*Hondo-PD specification*, Floorplan). It holds 48,369 cells after
 synthesis (run 2) and twelve ``fakeregfile_128x64`` SRAMs. There are two
-revisions. The 900 MHz revision is the routed 870 MHz layout with two
-cells swapped to SLVT (``_61217_`` and ``_72519_``, runs 8 and 14). Both
-have the same pins, macro placement, clock tree, supply grid and wires,
-and the top can plan one footprint and pick the views of the part it
-builds.
+revisions. The 900 MHz revision is the routed 870 MHz layout with one
+cell, ``_61217_``, swapped to SLVT (run 15). Both have the same pins, macro
+placement, clock tree, supply grid and wires, and the top can plan one
+footprint and pick the views of the part it builds.
 
 ========================  ============================  ====================================
 item                      870 MHz revision              900 MHz revision
 ========================  ============================  ====================================
-layout variant            ``eco7``                      ``eco900``
+layout variant            ``eco8``                      ``eco900``
 ``clk_core`` period       1,149 ps                      1,111 ps
 views                     ``make views``, build/views/  ``make views-900``, build/views_900/
 sign-off configuration    signoff/hondo_pd.toml         signoff/hondo_pd_900.toml
-setup slack at SS         +15.9 ps (run 14)             +6.1 ps (run 14)
-hold slack, worst corner  +5.6 ps (run 14)              +5.6 ps (run 14)
-power, static IR drop     72.0 mW, 1.32% (run 14)       72.8 mW, 1.36% (run 14)
+setup slack at SS         +19.1 ps (run 15)             +8.4 ps (run 15)
+hold slack, worst corner  +5.6 ps (run 15)              +5.6 ps (run 15)
+power, static IR drop     72.0 mW, 1.31% (run 15)       72.8 mW, 1.35% (run 15)
 ========================  ============================  ====================================
 
 Hand-off views
@@ -185,13 +184,13 @@ band positions are those that flow/outline.tcl derives from the
 synthesized netlist (run 2, again in runs 9 and 10). The block has 2,430
 signal pins, 624 north, 780 south and 513 on each of the west and east
 edges. The abstracts and the written pin-order files of both final layouts
-have every pin on its edge and layer and in its order (runs 10 and 14).
+have every pin on its edge and layer and in its order (runs 10, 14 and 15).
 
 flow/hondo_pd.pins is the source, and ``hondo_pd.pins`` in the views is
 what the layout holds. A check in the views targets compares the LEF and
 the written file with flow/hondo_pd.pins, pin by pin, in edge, layer and
 order. The pins are frozen for the 900 MHz revision, and its sign-off
-checks them against ``eco7`` (the ``[frozen]`` table of
+checks them against ``eco8`` (the ``[frozen]`` table of
 signoff/hondo_pd_900.toml).
 
 Port budgets
@@ -245,10 +244,10 @@ the 11,503 registers is 308.6 ps after the pin at SS and 181.5 ps at FF,
 and the 3,986 port registers lie within +37.3 ps (SS) and +25.2 ps (FF) of
 it. The mean arrival of ``clk_reg`` at its 70 registers is 62.0 ps at SS
 and 36.6 ps at FF, with its 66 port registers within 0.9 ps (``make
-check-final`` on ``eco7`` and ``eco900``, run 14). The tree is
+check-final`` on ``eco8`` and ``eco900``, run 15). The tree is
 frozen between the revisions, and these figures hold for both. The
 views' clock-tree arcs give the spread of the insertion from the pin to
-every clock sink, SRAMs and clock gates included (run 14, ``eco7``):
+every clock sink, SRAMs and clock gates included (run 15, ``eco8``):
 
 ============  ==================  ==================
 clock         SS, rise (min/max)  FF, rise (min/max)
@@ -322,8 +321,8 @@ chains   clock         flops each  pins
 
 The lengths are those that ``make scan-shift`` traced on the final
 layouts (build/scan/chains.txt, run 10). The chains hold 11,561 flops in
-all, and the shift checked 14,007 bits through them (runs 6, 8, 10 and
-14). A full load takes 767 cycles, 7.67 us at 100 MHz.
+all, and the shift checked 14,007 bits through them (runs 6, 8, 10, 14
+and 15). A full load takes 767 cycles, 7.67 us at 100 MHz.
 
 The ASAP7 scan flop ``SDFH`` has only an inverted output (``QN``), and
 each flop inverts the stream. A chain inverts when its flops and inverters
@@ -411,37 +410,40 @@ as one lump, where flat timing sees the resistance of the wire inside the
 block shield part of it, so the top reads the pin's edge slower than it
 is. The views cannot carry the wire's resistance at an input.
 
-On the final layouts in run 14 the comparison gave these differences,
+On the final layouts in run 15 the comparison gave these differences,
 model minus flat slack in ps, over all 2,427 timed ports of the 870 MHz
-views. The 900 MHz views gave the same to 0.01 ps, except the setup of
-``eng2_ready`` under the driver at SS, which they read 3.6 ps pessimistic:
+views. The 900 MHz views gave the same to 0.01 ps:
 
 =======  ======  ==================  ==================  ==============
 driver   corner  setup (min, max)    hold (min, max)     wire growth
 =======  ======  ==================  ==================  ==============
 none     SS      -0.08 to +0.07      -0.08 to +0.08      up to 17.2 ps
 none     FF      -0.11 to +0.12      -0.09 to +0.13      up to 16.7 ps
-BUFx2    SS      -4.71 to +0.07      -0.08 to +5.03      up to 17.2 ps
-BUFx2    FF      -4.59 to +0.12      -0.09 to +4.71      up to 16.7 ps
+BUFx2    SS      -1.52 to +0.07      -0.08 to +2.18      up to 17.2 ps
+BUFx2    FF      -1.87 to +0.12      -0.09 to +2.20      up to 16.7 ps
 =======  ======  ==================  ==================  ==============
 
 With an ideal edge at the inputs, every port lies within 1 ps. Under the
 driver the ready inputs differ most. Through the views the hold of
-``eng2_ready`` is 5.0 ps optimistic at SS and 4.7 ps at FF, and its setup
-4.7 ps pessimistic at SS. The other ``eng*_ready`` inputs lie within
-2.2 ps, and every other input within 1.8 ps. The ready inputs run 33 to
-61 um from their pins to their input buffers, the longest input wires of
-the block. A top should leave 5.0 ps of hold margin at the ``eng*_ready``
-inputs and 1.8 ps at the others.
+``eng0_ready`` is 2.2 ps optimistic at SS and at FF, and that of
+``eng1_ready`` 1.9 ps at SS. Every other input lies within 1.8 ps.
+``eng0_ready``, ``eng1_ready`` and ``eng4_ready`` run 33 to 61 um from
+their pins to their input buffers, the longest input wires of the block.
+A top should leave 2.2 ps of hold margin at the ``eng*_ready`` inputs and
+1.8 ps at the others.
 
-On round 6's layout ``prim_in_data[0]``, the valid bit of slot 0, ran
-93.5 um from its pin to its one input buffer, with 16.3 fF on its net. Its
-hold read 7.2 ps optimistic at SS, over the 6 ps bound, and ``make
-views-top`` failed there (run 13). ECO round 7 (flow/eco_port.tcl) put a
-buffer 2.3 um from that pin, which now drives the long wire inside the
-block. The port's net carries 1.2 fF, and the views read the port within
-1.2 ps (run 14). The ready inputs keep their wires, since they carry the
-worst setup paths at 1,111 ps, where a buffer would add its delay.
+Two inputs had read more. On round 6's layout ``prim_in_data[0]``, the
+valid bit of slot 0, ran 93.5 um from its pin to its one input buffer,
+with 16.3 fF on its net, and its hold read 7.2 ps optimistic at SS, over
+the 6 ps bound, so ``make views-top`` failed (run 13). ``eng2_ready``,
+51 um from its buffer with 11.8 fF, read 5.0 ps (run 14). ECO rounds 7 and
+8 (flow/eco_port.tcl) put a buffer 2.3 and 2.7 um from these pins, which
+now drives the long wire inside the block. The ports' nets carry 1.2 and
+1.4 fF, and the views read them within 1.2 ps (run 15). The buffers also
+gave both ports setup, since they drive the wire faster than the SDC's
+``BUFx2`` at the pin. At ``eng1_ready`` and ``eng4_ready`` a trial buffer
+cost about 11 ps of setup at 1,149 ps (run 15), so those inputs keep their
+wires.
 
 The wire growth is how much later the top's load makes an output at the
 pin than at its driving cell. ``write_timing_model``'s own view leaves out
@@ -454,7 +456,7 @@ setup slack exceeded flat timing by up to 15.8 ps at ``scan_out``, 4.6 ps
 at ``l2_out_data`` and 3.3 ps at ``eng*_data``, which the comparison then
 allowed beside a 2 ps bound, and it used no driver. Those views must not
 be used. The comparison of both final layouts with the measured tables is
-in run 14's record (runs/r14_port_buffer.rst).
+in run 15's record (runs/r15_ready_buffer.rst).
 
 The views have these limits:
 
@@ -494,9 +496,12 @@ The views have these limits:
   engine outputs come from the skid flops, but the block's internal
   figures that rest on the SRAM are estimates, and so are the power and
   IR-drop figures.
-- DRC ran on windows that cover 98.8% of the rows' area of each layout,
-  in 21 draws of 50 windows (run 7 at 870 MHz, run 10 at 900 MHz). The
-  SRAMs are black boxes in the GDS.
+- DRC ran on windows that cover 98.8% of the rows' area of the layouts
+  before rounds 7 and 8, in 21 draws of 50 windows (run 7 at 870 MHz,
+  run 10 at 900 MHz). The final layouts differ from them by two buffers
+  and four nets at the north and south edges, and were checked in
+  sign-off's own 50 windows at each clock (run 15), and round 7's layout
+  in four more draws (run 14). The SRAMs are black boxes in the GDS.
 - The views written before the early libraries had one clock-to-output
   table for each edge, filled with the late arrival. A top took it for hold
   as well, which was optimistic by up to 305.6 ps at SS and 219.8 ps at FF

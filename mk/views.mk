@@ -81,9 +81,10 @@ views-bad: final
 # inputs get a bound of their own, VIEWS_TOP_INPUT_BOUND: the top lumps the pin's capacitance on
 # the driver, where flat timing sees the wire shield part of it, so the longest input wires differ
 # most. On round 6's layout prim_in_data[0], with 16.3 fF on its net, read 7.2 ps, over this bound
-# (run 13); round 7 put a buffer at its pin (flow/eco_port.tcl). On the final layouts every input
-# is within 5.1 ps, the most at eng2_ready (run 14). The targets read the views as 'make views'
-# and 'make views-900' left them and rebuild none of them.
+# (run 13), and eng2_ready 5.0 ps (run 14); rounds 7 and 8 put a buffer at each of their pins
+# (flow/eco_port.tcl). On the final layouts every input is within 2.2 ps, the most at eng0_ready
+# (run 15). The targets read the views as 'make views' and 'make views-900' left them and rebuild
+# none of them.
 VIEWS_TOP := $(BUILD)/views_top
 VIEWS_TOP_900 := $(BUILD)/views_top_900
 VIEWS_TOP_RUN := openroad -exit -no_init -threads 4 scripts/views_top.tcl

@@ -181,3 +181,15 @@ route parasitics. Area is the standard-cell and macro area over the core.
      - 0 (round 2)
      - 0 router markers; sign-off DRC clean in 50 windows at each clock
      - 58.2%
+   * - 15
+     - r15_ready_buffer.rst
+     - ECO round 8 on round 7's layout: a buffer 2.7 um from the ``eng2_ready`` pin, after a trial
+       at the four long ready inputs in which only ``eng2_ready`` gained; the 900 MHz round with
+       one swap; ``make signoff`` and ``make signoff-900`` passed with every step; every driven
+       input within 2.2 ps of flat timing through the views
+     - +19.1 ps; +8.4 ps at 900 MHz
+     - 0
+     - +5.6 ps
+     - 0 (round 2)
+     - 0 router markers; sign-off DRC clean in 50 windows at each clock
+     - 58.2%

@@ -12,102 +12,108 @@ two cycles. The block is one flat level in ASAP7, about 48,000 cells and
 twelve `fakeregfile_128x64` SRAMs, built for 870 MHz and taken to 900 MHz
 by a timing ECO on the routed database.
 
-![the 870 MHz revision's final layout by unit, run 14](runs/r14_units.png)
+![the 870 MHz revision's final layout by unit, runs 14 and 15](runs/r14_units.png)
 
 The picture is the final layout of the 870 MHz revision as a placement map
-(`make unit-picture`, run 14): the input stage and binning lanes in blues
+(`make unit-picture`, runs 14 and 15): the input stage and binning lanes in blues
 along the north edge, the register port in purple at the north-east
 corner, the six engine columns with their output stages in the darker
 shade along the south edge, the twelve SRAMs in the band across the
 middle, L2 stages A (red, west) and B (dark red, east), the skew throttle
 in black and the pin groups as bars on the edges. runs/r10_release.rst
-has the legend, and the map differs from run 10's by round 7's one buffer.
+has the legend. The map differs from run 10's by round 7's buffer, and
+round 8's map is byte for byte round 7's.
 
 ## Status
 
-Both revisions are signed off. Run 14 (runs/r14_port_buffer.rst) added ECO
-round 7 at commit 684d5f7: a buffer beside the `prim_in_data[0]` pin,
-whose net had run 93.5 um into the block, so that the views now read every
-port within their bounds. On the new layouts `make signoff` and
-`make signoff-900` each ran with every step in the checkout. The command
-gave SIGNOFF PASS at both clocks, with the lock among the groups. The
-layout scripts (`check-final`, `scan-shift` and their `-900` forms) passed
-in the same runs, and so did the RTL scripts: `xcheck`, `sim-depths` at
-every `WB_DEPTH` from 2 to 6, and `formal` with the register-bridge proof.
-The figures below come from run 14 at 684d5f7. Later commits change
-documents and comments only, and the stage hashes are unchanged (`eco7`
-65817550864a4b33, `eco900` 0d26a6c5fa03b41d).
+Both revisions are signed off. Runs 14 and 15 (runs/r14_port_buffer.rst,
+runs/r15_ready_buffer.rst) added ECO rounds 7 and 8: a buffer beside the
+pins of `prim_in_data[0]` and `eng2_ready`, whose nets had run 93.5 and
+50.8 um into the block. The views now read every port within their
+bounds, and the 900 MHz revision gained setup margin. In run 15, on the
+inputs of commit 15c3abc, `make signoff` and `make signoff-900` each ran
+with every step in the checkout. The command gave SIGNOFF PASS at both
+clocks, with the lock among the groups. The layout scripts (`check-final`,
+`scan-shift` and their `-900` forms) passed in the same runs, and so did
+the RTL scripts: `xcheck`, `sim-depths` at every `WB_DEPTH` from 2 to 6,
+and `formal` with the register-bridge proof. The figures below come from
+run 15. Later commits change documents and comments only, and the stage
+hashes are unchanged (`eco8` 6d0a69080450e8d0, `eco900` 7a3ee736f35da97e).
 
-- **870 MHz** (signoff/hondo_pd.toml, variant `eco7`): **SIGNOFF PASS
+- **870 MHz** (signoff/hondo_pd.toml, variant `eco8`): **SIGNOFF PASS
   hondo_pd**, 29 groups pass with the lock, and every step of
-  `make signoff` passes. Setup +15.9 ps at 1,149 ps, hold +5.6 ps.
-- **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, two
-  threshold-voltage swaps on the 870 MHz layout in one ECO round):
+  `make signoff` passes. Setup +19.1 ps at 1,149 ps, hold +5.6 ps.
+- **900 MHz** (signoff/hondo_pd_900.toml, variant `eco900`, one
+  threshold-voltage swap on the 870 MHz layout in one ECO round):
   **SIGNOFF PASS hondo_pd_900**, 30 groups pass with the lock and
-  [frozen], and every step of `make signoff-900` passes. Setup +6.1 ps at
+  [frozen], and every step of `make signoff-900` passes. Setup +8.4 ps at
   1,111 ps with the limits' 34.5 ps of uncertainty, hold +5.6 ps.
 
-Both passed with the release bars in run 13, on the layouts before round 7;
-run 14's `make release-bars` is running at this commit.
+Run 15 runs `make release-bars` on these layouts at this commit; its
+verdict is in the run record once it has ended.
 
 The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x
 122.6 um). The layout is the placed and routed design of the base flow
-taken through eight ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst,
-runs/r06_eco5.rst, runs/r14_port_buffer.rst): round 1 repair and a full
-new route; round 2 a split of the slow nets and a full new route; round 3
-one threshold-voltage swap at 1,149 ps for setup; round 4 three swaps of
-slow nets' drivers; rounds 5 and 6 split the last slow nets and repair
-hold with a route of the changed nets only (`flow/eco_slew.tcl`), every
-other net held as fixed wiring; round 7 one port buffer, routed the same
-way (`flow/eco_port.tcl`); the 900 MHz round two more swaps at 1,111 ps.
+taken through nine ECO rounds (runs/r04_eco.rst, runs/r05_eco2.rst,
+runs/r06_eco5.rst, runs/r14_port_buffer.rst, runs/r15_ready_buffer.rst):
+round 1 repair and a full new route; round 2 a split of the slow nets and
+a full new route; round 3 one threshold-voltage swap at 1,149 ps for
+setup; round 4 three swaps of slow nets' drivers; rounds 5 and 6 split the
+last slow nets and repair hold with a route of the changed nets only
+(`flow/eco_slew.tcl`), every other net held as fixed wiring; rounds 7 and
+8 one port buffer each, routed the same way (`flow/eco_port.tcl`); the
+900 MHz round one more swap at 1,111 ps.
 
-| target | limit | 870 MHz (`eco7`) | 900 MHz (`eco900`) | source |
+| target | limit | 870 MHz (`eco8`) | 900 MHz (`eco900`) | source |
 |---|---|---|---|---|
-| `clk_core` setup at SS, `func` | slack >= 0 | +15.9 ps at 1,149 ps | +6.1 ps at 1,111 ps | sign-off, run 14 |
-| hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 14 |
-| die area | 22,505 to 22,506 um2 | 22,505.688 um2 | 22,505.688 um2 | sign-off, run 14 |
-| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 14 |
-| clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 14 |
-| slew | 320 ps | no pin over at any corner | none over | sign-off, run 14 |
-| detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5, 6 and 7) | the same wires | runs 5, 6, 13 and 14 |
+| `clk_core` setup at SS, `func` | slack >= 0 | +19.1 ps at 1,149 ps | +8.4 ps at 1,111 ps | sign-off, run 15 |
+| hold, worst corner | slack >= 0 | +5.6 ps | +5.6 ps | sign-off, run 15 |
+| die area | 22,505 to 22,506 um2 | 22,505.688 um2 | 22,505.688 um2 | sign-off, run 15 |
+| port registers within the window | 5% of the period (built to 55 ps) | +37.3 ps (SS), +25.2 ps (FF) | the same tree: +37.3 ps, +25.2 ps | `check-final`, `check-final-900`, run 15 |
+| clock-pin slew at TT | 60 ps | 39.1 ps | 39.1 ps | sign-off, run 15 |
+| slew | 320 ps | no pin over at any corner | none over | sign-off, run 15 |
+| detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 to 8) | the same wires | runs 5, 6 and 13 to 15 |
 | global route overflow | none | 0 on every layer (33.1% used), round 2 | the same wires | run 5 |
-| DRC | none | clean in sign-off's 50 windows; 20 more draws ran on the layout before round 7 (98.8% of the rows' area with sign-off's, run 7) | clean in sign-off's 50 windows; 20 more draws ran on the layout before round 7 (run 10) | sign-off, run 14; `drc-coverage`, run 7; `drc-coverage-900`, run 10 |
-| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 14 |
-| RTL match, gate simulation | pass | pass | pass | sign-off, run 14 |
-| changed cells, 900 MHz rounds | 5% of instances | | 2 swaps in 1 round ([frozen] passes) | sign-off, run 14 |
-| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 14 |
-| IR drop | 3% | 1.32% (9.23 mV) | 1.36% (9.50 mV) | sign-off, run 14 |
-| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 14 |
-| throughput | 2000 primitives per kilocycle at any `WB_DEPTH` from 2 to 6 | 2000 (`+test=workload`); 2000 at each `WB_DEPTH` from 2 to 6 (`make sim-depths`) | | bench and `sim-depths`, run 14 |
-| control outputs after reset | none unknown (four-state simulation) | none unknown (`make xcheck`) | | `xcheck`, run 14 |
-| stall loop and register bridge | proved | the stall loop's proof, induction, drain and cover tasks at `WB_DEPTH` 2 and 6, the bridge's pdr proof and cover: all pass (`make formal`) | | `formal`, run 14 |
-| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench, run 14 |
-| coverage | 90% of lines and branches | 100% and 100% | | sign-off, run 14 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 14; review draws, runs 7 and 9 |
-| cells | about 50,000 (limits plan 50,000) | 48,369 after synthesis, under sign-off's 75,000; 44,002 logic cells by sign-off's count | | sign-off's size group, run 14 |
-| SLVT share | 28% of cells | 7.3% (4,324 of 59,503) | 7.3% (4,326) | `check-final`, `check-final-900`, run 14 |
-| views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | ideal input edges: every port within 0.13 ps; under BUFx2: every input within 5.1 ps, the most at `eng2_ready` (hold, SS) | the same to 0.01 ps, but `eng2_ready` setup 3.6 ps (SS, `BUFx2`) | `views-top`, `views-top-900`, run 14 |
+| DRC | none | clean in sign-off's 50 windows; 4 more draws on round 7's layout (run 14); 20 more on round 6's, which with sign-off's covered 98.8% of the rows' area (run 7) | clean in sign-off's 50 windows; 20 more draws on the layout before round 7 (run 10) | sign-off, run 15; `drc-coverage`, runs 7 and 14; `drc-coverage-900`, run 10 |
+| LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 15 |
+| RTL match, gate simulation | pass | pass | pass | sign-off, run 15 |
+| changed cells, 900 MHz rounds | 5% of instances | | 1 swap in 1 round ([frozen] passes) | sign-off, run 15 |
+| scan shift | every chain shifts | 16 chains, longest 767 flops, 14,007 bits | the same | `scan-shift`, `scan-shift-900`, run 15 |
+| IR drop | 3% | 1.31% (9.18 mV) | 1.35% (9.45 mV) | sign-off, run 15 |
+| power | reported | 72.0 mW, 53.2 mW of it in the SRAMs | 72.8 mW | sign-off, run 15 |
+| throughput | 2000 primitives per kilocycle at any `WB_DEPTH` from 2 to 6 | 2000 (`+test=workload`); 2000 at each `WB_DEPTH` from 2 to 6 (`make sim-depths`) | | bench and `sim-depths`, run 15 |
+| control outputs after reset | none unknown (four-state simulation) | none unknown (`make xcheck`) | | `xcheck`, run 15 |
+| stall loop and register bridge | proved | the stall loop's proof, induction, drain and cover tasks at `WB_DEPTH` 2 and 6, the bridge's pdr proof and cover: all pass (`make formal`) | | `formal`, run 15 |
+| latency, primitive in to record out | 11 cycles | 7 (`+test=throughput`) | | bench, run 15 |
+| coverage | 90% of lines and branches | 100% and 100% | | sign-off, run 15 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; review draws at seeds 1 to 8: 28 to 30 of 30, 18 to 20 of 20 | | sign-off, run 15; review draws, runs 7 and 9 |
+| cells | about 50,000 (limits plan 50,000) | 48,369 after synthesis, under sign-off's 75,000; 44,002 logic cells by sign-off's count | | sign-off's size group, run 15 |
+| SLVT share | 28% of cells | 7.3% (4,324 of 59,504) | 7.3% (4,325) | `check-final`, `check-final-900`, run 15 |
+| views against flat timing | every port within 1 ps at SS and FF, setup and hold; inputs under the SDC's BUFx2 within 6 ps | ideal input edges: every port within 0.13 ps; under BUFx2: every input within 2.2 ps, the most at `eng0_ready` (hold) | the same to 0.01 ps | `views-top`, `views-top-900`, run 15 |
 
-Round 7 changed one cell and two nets. Against run 13, setup moved from
-+15.846 to +15.916 ps at 870 MHz and from +6.071 to +6.138 ps at 900 MHz,
-and the layouts hold one cell more (59,503). Every other figure of the
-table equals that of run 13, which rebuilt rounds 1 to 6 and the 900 MHz
-round from an empty build folder with the figures of runs 6, 8 and 10.
-Runs 6 and 8 first signed off the layouts before round 7 (commits 43bbaf4
-and fd16f59). Round 7 and the 900 MHz round ran in run 14 on the rebuilt
-round 6, from committed files.
+Rounds 7 and 8 changed two cells and four nets, and the 900 MHz round now
+needs one swap where it made two. Against run 13, setup moved from
++15.8 to +19.1 ps at 870 MHz and from +6.1 to +8.4 ps at 900 MHz, the
+static IR drop from 1.32% to 1.31% at 870 MHz and from 1.36% to 1.35% at
+900 MHz, and the layouts hold two cells more (59,504). Every other figure
+of the table equals that of run 13, which rebuilt rounds 1 to 6 and the
+900 MHz round from an empty build folder with the figures of runs 6, 8 and
+10. Runs 6 and 8 first signed off the layouts before rounds 7 and 8
+(commits 43bbaf4 and fd16f59). Rounds 7 and 8 and the 900 MHz round ran in
+runs 14 and 15 on the rebuilt round 6, from committed files.
 
 ## Release 1.0
 
 Release 1.0 is **not yet made**. A release is one commit from whose fresh
 clone, with an empty build folder, every step is rebuilt and passes. Run 13
-rebuilt rounds 1 to 6 and the 900 MHz round so; round 7 and the new 900 MHz
-round ran in run 14 in the same build folder, from committed files, and
-`make release` has not run as one target. Run 14 ran each of its steps
-on the new layouts: `signoff`, `signoff-900`, `release-bars`, `views`,
-`views-900`, `views-top`, `views-top-900`, `views-bad`, `views-top-bad`,
-`pin-order-bad` and `unit-picture`. Every step that has ended passed;
-`release-bars` is running at this commit.
+rebuilt rounds 1 to 6 and the 900 MHz round so; rounds 7 and 8 and the new
+900 MHz round ran in runs 14 and 15 in the same build folder, from
+committed files, and `make release` has not run as one target. Run 15 ran
+each of its steps on the final layouts: `signoff`, `signoff-900`,
+`release-bars`, `views`, `views-900`, `views-top`, `views-top-900`,
+`views-bad`, `views-top-bad`, `pin-order-bad` and `unit-picture`. Every
+step that had ended at this commit passed; `release-bars` was still
+running.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
 `make views-900` (900 MHz, build/views_900), written from its final layout.
@@ -125,22 +131,31 @@ doc/integration.rst describes it for the top-level owner.
 | `hondo_pd.pins` | pin placement written from the layout |
 | `clock_edge_SS.txt`, `clock_edge_FF.txt` | how much later the registers see each clock for a given edge at its pin than with the views' ideal edge |
 
-Closed: `make signoff` and `make signoff-900` with every step (run 14):
+Closed: `make signoff` and `make signoff-900` with every step (run 15):
 the command at both clocks, the final checks, both scan shifts, the
 four-state simulation, the throughput at every `WB_DEPTH` from 2 to 6 and
 every proof. The limits file equals the specification's (the lock group,
-run 14). The pin order of both abstracts and written pin files matches
-flow/hondo_pd.pins (runs 10, 13 and 14). Views with measured output tables
-and input checks were written from both final layouts. With ideal input
-edges every port is within 1 ps of flat timing at SS and FF, and under the
-SDC's `BUFx2` every input is within the 6 ps bound (run 14). Every bad
-input of the views' checks and of the port round fails as it must
-(run 14).
+run 15). The pin order of both abstracts and written pin files matches
+flow/hondo_pd.pins (runs 10 and 13 to 15). Views with measured output
+tables and input checks were written from both final layouts. With ideal
+input edges every port is within 1 ps of flat timing at SS and FF, and
+under the SDC's `BUFx2` every input is within 2.2 ps, inside the 6 ps
+bound (run 15). Every bad input of the views' checks fails as it must
+(run 15), and so does every bad input of the port round (run 14).
 
 Open:
 
-- DRC ran on windows that cover 98.8% of the rows' area of each layout
-  (21 draws each, runs 7 and 10), not on the whole die.
+- The ready inputs `eng0_ready`, `eng1_ready` and `eng4_ready` run 33 to
+  61 um from their pins to their input buffers. Under the SDC's `BUFx2`
+  the views read `eng0_ready` 2.2 ps optimistic for hold. A trial buffer
+  at their pins, as rounds 7 and 8 gave `prim_in_data[0]` and
+  `eng2_ready`, cost `eng1_ready` and `eng4_ready` about 11 ps of setup at
+  1,149 ps and gained `eng0_ready` nothing (run 15), so none was added.
+- DRC ran on windows that cover 98.8% of the rows' area of the layouts
+  before rounds 7 and 8 (21 draws each, runs 7 and 10), not on the whole
+  die. The final layouts, two buffers and four nets apart from them, were
+  checked in sign-off's own draw at each clock (run 15), and round 7's
+  layout in four more draws (run 14).
 - The views' other limits. Every arc assumes an ideal edge at the clock
   pins. A 40 ps edge there delays the registers by 11.8 ps at SS (base
   layout, run 11), which the top must add to its clock at the pin
@@ -169,7 +184,8 @@ Verilog 13.0, SymbiYosys 0.68 with Z3 4.13.3, KLayout 0.30.8 and signoff
 d1b67b1 in 8.5 min and on 35c19e6 in 10.5 min (run 9), on f933479 in
 9.7 min at its landing, on 2828079 in 10.3 min beside the release
 rebuild (run 10), on cff394a in 13.6 min beside the release rebuild
-(run 11), and on 8b5f641 in 9.0 min (run 13).
+(run 11), on 8b5f641 in 9.0 min (run 13), and on 15c3abc in 11.0 min
+beside the 900 MHz sign-off (run 15).
 
 ## Tools
 
@@ -200,7 +216,7 @@ Other targets:
 | `make eco3` | round 3 on round 2's layout: threshold-voltage swaps at 1,149 ps, chosen by `flow/eco_vt.tcl` and made by `flow/eco_vt_apply.tcl`, no new route |
 | `make eco4` | round 4 on round 3's layout: the drivers of nets with a pin over 320 ps swapped to SLVT (`flow/eco_slew_swap.tcl`, made by `flow/eco_vt_apply.tcl`) |
 | `make eco5`, `eco6` | rounds 5 and 6 (`flow/eco_slew.tcl`): nets with a pin over 280 ps split behind buffers, hold repair, and a route of the changed nets only, with every other net held as fixed wiring |
-| `make eco7` | round 7 on round 6's layout (`flow/eco_port.tcl`): a buffer beside the pin of each input in `ECO7_PORT_BUFFERS` (`prim_in_data[0]`), routed with every other net held (`flow/eco_route_changed.tcl`); the 870 MHz revision's final layout |
+| `make eco7`, `eco8` | rounds 7 and 8 (`flow/eco_port.tcl`): a buffer beside the pin of each input of the round's list (`prim_in_data[0]`, then `eng2_ready`), routed with every other net held (`flow/eco_route_changed.tcl`); round 8 is the 870 MHz revision's final layout |
 | `make eco-port-bad` | the port round's checks on five bad inputs (missing or non-empty violation report, a net left without wires, a buffer asked within 0 um of its pin, an output port named), each of which must stop it |
 | `make eco-slew-bad` | the slew and hold round's three checks (missing or non-empty violation report, a net left without wires) on bad inputs (`flow/eco_slew_bad.tcl`), each of which must stop it |
 | `make eco-vt-bad` | the swap round's two checks on bad inputs, each of which must stop it |
