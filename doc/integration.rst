@@ -500,8 +500,9 @@ The views have these limits:
   before rounds 7 and 8, in 21 draws of 50 windows (run 7 at 870 MHz,
   run 10 at 900 MHz). The final layouts differ from them by two buffers
   and four nets at the north and south edges, and were checked in
-  sign-off's own 50 windows at each clock (run 15), and round 7's layout
-  in four more draws (run 14). The SRAMs are black boxes in the GDS.
+  sign-off's own 50 windows at each clock, and the 870 MHz layout in four
+  more draws at seeds 1 to 4 (run 15). The SRAMs are black boxes in the
+  GDS.
 - The views written before the early libraries had one clock-to-output
   table for each edge, filled with the late arrival. A top took it for hold
   as well, which was optimistic by up to 305.6 ps at SS and 219.8 ps at FF

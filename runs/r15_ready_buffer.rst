@@ -246,7 +246,23 @@ CI
 Release bars
 ------------
 
-``make release-bars`` started at 07:38 and had not ended at this commit.
+``make release-bars`` ran from 07:38 to 08:12, both sign-offs with ``--release``::
+
+    SIGNOFF PASS hondo_pd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hondo_pd_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+DRC over more of the die
+------------------------
+
+Seeds 1 to 4 of ``make drc-coverage`` ran on ``eco8``'s GDS, two at a time on three threads
+each, beside the release bars (07:53 to 08:11; the four report targets named by hand, so no
+coverage tally was made). Each passed, with 20,298 to 20,869 markers in the 16 or 17 rules that
+stock blocks break too, which sign-off does not judge::
+
+    PASS  drc          3 of 3 items passed, 547 s
+    PASS  drc          3 of 3 items passed, 530 s
+    PASS  drc          3 of 3 items passed, 538 s
+    PASS  drc          3 of 3 items passed, 501 s
 
 Layout picture
 --------------
@@ -259,6 +275,6 @@ Not run
 -------
 
 - ``make release`` as one target, and a rebuild of rounds 7 and 8 from a fresh clone.
-- ``make drc-coverage`` and ``make drc-coverage-900`` on the final layouts. Each layout's own
-  sign-off draw passed.
+- ``make drc-coverage`` past seed 4 and ``make drc-coverage-900`` on the final layouts. Each
+  layout's own sign-off draw passed.
 - ``make eco-slew-bad`` and ``make eco-port-bad``, whose scripts did not change.

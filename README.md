@@ -49,8 +49,7 @@ hashes are unchanged (`eco8` 6d0a69080450e8d0, `eco900` 7a3ee736f35da97e).
   [frozen], and every step of `make signoff-900` passes. Setup +8.4 ps at
   1,111 ps with the limits' 34.5 ps of uncertainty, hold +5.6 ps.
 
-Run 15 runs `make release-bars` on these layouts at this commit; its
-verdict is in the run record once it has ended.
+Both also pass with the release bars (`make release-bars`, run 15).
 
 The RTL is frozen at commit dc1afe4 (`WB_DEPTH` 6, outline 183.6 x
 122.6 um). The layout is the placed and routed design of the base flow
@@ -74,7 +73,7 @@ last slow nets and repair hold with a route of the changed nets only
 | slew | 320 ps | no pin over at any corner | none over | sign-off, run 15 |
 | detailed route | no violations | 0 (full route of round 2; 0 after the routes of rounds 5 to 8) | the same wires | runs 5, 6 and 13 to 15 |
 | global route overflow | none | 0 on every layer (33.1% used), round 2 | the same wires | run 5 |
-| DRC | none | clean in sign-off's 50 windows; 4 more draws on round 7's layout (run 14); 20 more on round 6's, which with sign-off's covered 98.8% of the rows' area (run 7) | clean in sign-off's 50 windows; 20 more draws on the layout before round 7 (run 10) | sign-off, run 15; `drc-coverage`, runs 7 and 14; `drc-coverage-900`, run 10 |
+| DRC | none | clean in sign-off's 50 windows and in 4 more draws (run 15); 20 more on round 6's layout, which with sign-off's covered 98.8% of the rows' area (run 7) | clean in sign-off's 50 windows; 20 more draws on the layout before round 7 (run 10) | sign-off and draws at seeds 1 to 4, run 15; `drc-coverage`, run 7; `drc-coverage-900`, run 10 |
 | LVS, equivalence, structure, crossings, routing, placement, grid, macros, parasitics | pass | pass | pass | sign-off, run 15 |
 | RTL match, gate simulation | pass | pass | pass | sign-off, run 15 |
 | changed cells, 900 MHz rounds | 5% of instances | | 1 swap in 1 round ([frozen] passes) | sign-off, run 15 |
@@ -111,9 +110,8 @@ rebuilt rounds 1 to 6 and the 900 MHz round so; rounds 7 and 8 and the new
 committed files, and `make release` has not run as one target. Run 15 ran
 each of its steps on the final layouts: `signoff`, `signoff-900`,
 `release-bars`, `views`, `views-900`, `views-top`, `views-top-900`,
-`views-bad`, `views-top-bad`, `pin-order-bad` and `unit-picture`. Every
-step that had ended at this commit passed; `release-bars` was still
-running.
+`views-bad`, `views-top-bad`, `pin-order-bad` and `unit-picture`, and
+every step passed.
 
 The hand-off of each revision is `make views` (870 MHz, build/views) or
 `make views-900` (900 MHz, build/views_900), written from its final layout.
@@ -140,8 +138,9 @@ flow/hondo_pd.pins (runs 10 and 13 to 15). Views with measured output
 tables and input checks were written from both final layouts. With ideal
 input edges every port is within 1 ps of flat timing at SS and FF, and
 under the SDC's `BUFx2` every input is within 2.2 ps, inside the 6 ps
-bound (run 15). Every bad input of the views' checks fails as it must
-(run 15), and so does every bad input of the port round (run 14).
+bound (run 15). Both sign-offs pass with the release bars, and every bad
+input of the views' checks fails as it must (run 15), and so does every
+bad input of the port round (run 14).
 
 Open:
 
@@ -154,8 +153,8 @@ Open:
 - DRC ran on windows that cover 98.8% of the rows' area of the layouts
   before rounds 7 and 8 (21 draws each, runs 7 and 10), not on the whole
   die. The final layouts, two buffers and four nets apart from them, were
-  checked in sign-off's own draw at each clock (run 15), and round 7's
-  layout in four more draws (run 14).
+  checked in sign-off's own draw at each clock, and the 870 MHz layout in
+  four more draws at seeds 1 to 4 (run 15).
 - The views' other limits. Every arc assumes an ideal edge at the clock
   pins. A 40 ps edge there delays the registers by 11.8 ps at SS (base
   layout, run 11), which the top must add to its clock at the pin
